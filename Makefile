@@ -20,8 +20,10 @@ slice_pdn := build/nne_slice/stamps/pdn-$(call digest,$(common) flow/pdn.tcl,$(s
 slice_place := build/nne_slice/stamps/place-$(call digest,$(common) flow/place.tcl flow/scan_stitch.tcl $(slice_sdc),$(slice_pdn))
 slice_abstract := build/nne_slice/stamps/abstract-$(call digest,$(common) flow/abstract.tcl,$(slice_place))
 slice_cts := build/nne_slice/stamps/cts-$(call digest,$(common) flow/cts.tcl $(slice_sdc),$(slice_place))
-slice_route := build/nne_slice/stamps/route-$(call digest,$(common) flow/route.tcl $(slice_sdc),$(slice_cts))
-slice_finish := build/nne_slice/stamps/finish-$(call digest,$(common) flow/finish.tcl,$(slice_route))
+slice_trunk := build/nne_slice/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(slice_cts))
+slice_route := build/nne_slice/stamps/route-$(call digest,$(common) flow/route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(slice_sdc),$(slice_trunk))
+slice_eco := build/nne_slice/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(slice_sdc),$(slice_route))
+slice_finish := build/nne_slice/stamps/finish-$(call digest,$(common) flow/finish.tcl,$(slice_eco))
 slice_views := build/nne_slice/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_slice/views.sdc constraints/nne_slice/clocks.sdc,$(slice_finish))
 
 cluster_sdc := $(filter-out constraints/nne_cluster/views.sdc,$(wildcard constraints/nne_cluster/*.sdc))
@@ -35,8 +37,10 @@ cluster_place := build/nne_cluster/stamps/place-$(call digest,$(common) flow/pla
 # come before its floorplan. A digest of the generated files themselves would be taken
 # before a clean build makes them, and the next make would redo the top.
 cluster_cts := build/nne_cluster/stamps/cts-$(call digest,$(common) flow/top_cts.tcl $(cluster_sdc),$(cluster_place))
-cluster_route := build/nne_cluster/stamps/route-$(call digest,$(common) flow/top_route.tcl $(cluster_sdc),$(cluster_cts))
-cluster_finish := build/nne_cluster/stamps/finish-$(call digest,$(common) flow/top_finish.tcl,$(cluster_route))
+cluster_trunk := build/nne_cluster/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(cluster_cts))
+cluster_route := build/nne_cluster/stamps/route-$(call digest,$(common) flow/top_route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(cluster_sdc),$(cluster_trunk))
+cluster_eco := build/nne_cluster/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(cluster_sdc),$(cluster_route))
+cluster_finish := build/nne_cluster/stamps/finish-$(call digest,$(common) flow/top_finish.tcl,$(cluster_eco))
 cluster_views := build/nne_cluster/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_cluster/views.sdc constraints/nne_cluster/clocks.sdc constraints/nne_cluster/crossings.sdc,$(cluster_finish))
 
 # each mode's constraints written out flat for the hand-off
@@ -59,9 +63,9 @@ openroad := openroad -no_init -exit
 
 .PHONY: synth floorplan scan pdn place check ci cases slice-place-checks cluster-place-checks \
 	slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-abstract slice-check \
-	slice-cts slice-route slice-finish slice-views slice-trunks \
+	slice-cts slice-trunk slice-route slice-eco slice-finish slice-views slice-trunks \
 	cluster-synth cluster-floorplan cluster-scan cluster-pdn cluster-place cluster-check \
-	cluster-cts cluster-route cluster-finish cluster-trunks cluster-views handoff signoff level-report flat-timing
+	cluster-cts cluster-trunk cluster-route cluster-eco cluster-finish cluster-trunks cluster-views handoff signoff level-report flat-timing
 
 synth: slice-synth cluster-synth
 floorplan: slice-floorplan cluster-floorplan
@@ -77,7 +81,9 @@ slice-pdn: $(slice_pdn)
 slice-place: $(slice_place)
 slice-abstract: $(slice_abstract)
 slice-cts: $(slice_cts)
+slice-trunk: $(slice_trunk)
 slice-route: $(slice_route)
+slice-eco: $(slice_eco)
 slice-finish: $(slice_finish)
 slice-views: $(slice_views)
 
@@ -87,7 +93,9 @@ cluster-scan: $(cluster_scan)
 cluster-pdn: $(cluster_pdn)
 cluster-place: $(cluster_place)
 cluster-cts: $(cluster_cts)
+cluster-trunk: $(cluster_trunk)
 cluster-route: $(cluster_route)
+cluster-eco: $(cluster_eco)
 cluster-finish: $(cluster_finish)
 cluster-views: $(cluster_views)
 
@@ -105,9 +113,13 @@ $(slice_abstract): | $(slice_place)
 	$(call run,nne_slice,abstract,for corner in SS TT FF; do CORNER=$$corner $(openroad) flow/abstract.tcl || exit 1; done)
 $(slice_cts): | $(slice_place)
 	$(call run,nne_slice,cts,$(openroad) flow/cts.tcl)
-$(slice_route): | $(slice_cts)
+$(slice_trunk): | $(slice_cts)
+	$(call run,nne_slice,trunk,$(openroad) flow/trunk.tcl)
+$(slice_route): | $(slice_trunk)
 	$(call run,nne_slice,route,$(openroad) flow/route.tcl)
-$(slice_finish): | $(slice_route)
+$(slice_eco): | $(slice_route)
+	$(call run,nne_slice,eco,rm -f build/nne_slice/eco_destroyed.txt; attempt=1; until $(openroad) flow/eco.tcl; do status=$$?; [ $$status -eq 3 ] && [ $$attempt -lt 6 ] || exit 1; attempt=$$((attempt + 1)); done)
+$(slice_finish): | $(slice_eco)
 	$(call run,nne_slice,finish,$(openroad) flow/finish.tcl)
 $(slice_views): | $(slice_finish)
 	$(call run,nne_slice,views,for view in LEF SS TT FF; do VIEW=$$view $(openroad) flow/views.tcl || exit 1; done)
@@ -124,9 +136,13 @@ $(cluster_place): | $(cluster_pdn)
 	$(call run,nne_cluster,place,$(openroad) flow/place.tcl)
 $(cluster_cts): | $(cluster_place)
 	$(call run,nne_cluster,cts,$(openroad) flow/top_cts.tcl)
-$(cluster_route): | $(cluster_cts)
+$(cluster_trunk): | $(cluster_cts)
+	$(call run,nne_cluster,trunk,$(openroad) flow/trunk.tcl)
+$(cluster_route): | $(cluster_trunk)
 	$(call run,nne_cluster,route,$(openroad) flow/top_route.tcl)
-$(cluster_finish): | $(cluster_route)
+$(cluster_eco): | $(cluster_route)
+	$(call run,nne_cluster,eco,rm -f build/nne_cluster/eco_destroyed.txt; attempt=1; until $(openroad) flow/eco.tcl; do status=$$?; [ $$status -eq 3 ] && [ $$attempt -lt 6 ] || exit 1; attempt=$$((attempt + 1)); done)
+$(cluster_finish): | $(cluster_eco)
 	$(call run,nne_cluster,finish,$(openroad) flow/top_finish.tcl)
 $(cluster_views): | $(cluster_finish)
 	$(call run,nne_cluster,views,for view in LEF SS TT FF; do VIEW=$$view $(openroad) flow/views.tcl || exit 1; done)
@@ -151,14 +167,14 @@ cluster-check: $(cluster_place)
 	DESIGN=nne_cluster DATABASE=build/nne_cluster/5_place.odb $(openroad) scripts/check_floorplan.tcl
 
 # clock trunks and leaves on their layers in the routed slice
-slice-trunks: $(slice_route)
-	DESIGN=nne_slice DATABASE=build/nne_slice/7_route.odb $(openroad) scripts/check_trunks.tcl
+slice-trunks: $(slice_eco)
+	DESIGN=nne_slice DATABASE=build/nne_slice/7_eco.odb $(openroad) scripts/check_trunks.tcl
 
-cluster-trunks: $(cluster_route)
-	DESIGN=nne_cluster DATABASE=build/nne_cluster/7_route.odb $(openroad) scripts/check_trunks.tcl
+cluster-trunks: $(cluster_eco)
+	DESIGN=nne_cluster DATABASE=build/nne_cluster/7_eco.odb $(openroad) scripts/check_trunks.tcl
 
 # the whole cluster timed flat from both levels' final netlists and parasitics, a session per mode and corner
-flat-timing: $(slice_views) $(cluster_route)
+flat-timing: $(slice_views) $(cluster_eco)
 	bash scripts/flat_timing.sh
 
 # utilization, spine and channel, SLVT share and mode derates of both final databases

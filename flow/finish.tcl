@@ -1,6 +1,6 @@
 source flow/session.tcl
 read_libraries SS {LVT SLVT}
-read_db $out/7_route.odb
+read_db $out/7_eco.odb
 
 # Filler only, without decaps, because a decap placed after routing can break
 # the spacing to the wires above it. Each flavour needs its own filler.
@@ -56,3 +56,7 @@ exec klayout -zz -rd design_name=$design -rd in_def=$out/8_final.def -rd in_file
 
 # picture of the routed slice, supply straps hidden
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/route.png
+
+# picture of the clock tree alone
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} $out/clock.png

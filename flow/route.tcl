@@ -12,7 +12,7 @@ foreach corner $corners {
         read_liberty -corner $corner $file
     }
 }
-read_db $out/6_cts.odb
+read_db $out/6_trunk.odb
 set ::clock_tree_built 1
 read_constraints
 set_flow_dont_use
@@ -77,6 +77,9 @@ if {$setup < -0.05 * $period || $hold < -10} {
     error "route: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps at global route"
 }
 
+source flow/trunk_fix.tcl
+exec openroad -no_init -exit flow/leaf_route.tcl > $out/logs/leaf_route.log 2>@1
+fix_clock_trunks
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set channel [open $reports/route_slack.txt a]

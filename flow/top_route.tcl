@@ -13,7 +13,7 @@ foreach corner $corners {
     }
     read_liberty -corner $corner build/nne_slice/abstract/nne_slice_$corner.lib
 }
-read_db $out/6_cts.odb
+read_db $out/6_trunk.odb
 set ::clock_tree_built 1
 read_constraints
 set_flow_dont_use
@@ -83,6 +83,10 @@ if {$setup < -0.05 * $period || $hold < -10} {
     error "top_route: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps at global route"
 }
 
+source flow/trunk_fix.tcl
+exec openroad -no_init -exit flow/leaf_route.tcl > $out/logs/leaf_route.log 2>@1
+fix_leaf_nets $out/leaf_wires.txt
+fix_clock_trunks
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set channel [open $reports/route_slack.txt a]

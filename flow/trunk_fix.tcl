@@ -1,0 +1,132 @@
+# The laid trunk nets leave the special nets before detailed routing and
+# become FIXED wire, one path for every piece as the router writes its own
+# wires (the router reads a via at the start of a junction path at the wrong
+# point). A special net would keep the router off its wires too, but its pins
+# get no access points, and the router's writer then stops.
+proc fix_clock_trunks {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set fixed 0
+    foreach net [$block getNets] {
+        set property [odb::dbStringProperty_find $net clock_trunk]
+        if {$property eq "NULL" || ![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        $net clearGuides
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        foreach step [$property getValue] {
+            if {[lindex $step 0] eq "via"} {
+                lassign $step kind name x y
+                set via [$tech findVia $name]
+                $encoder newPath [$via getBottomLayer] FIXED
+                $encoder addPoint $x $y
+                $encoder addTechVia $via
+                continue
+            }
+            lassign $step kind layer xa ya xb yb grow
+            $encoder newPath [$tech findLayer $layer] FIXED
+            $encoder addPoint $xa $ya
+            if {$xa != $xb || $ya != $yb} {
+                $encoder addPoint $xb $yb
+            }
+            if {$grow > 0 || ($xa == $xb && $ya == $yb)} {
+                lassign [trunk_rectangle $layer $xa $ya $xb $yb $grow] x1 y1 x2 y2
+                $encoder newPath [$tech findLayer $layer] FIXED
+                $encoder addPoint $xa $ya
+                $encoder addRect [expr {$x1 - $xa}] [expr {$y1 - $ya}] [expr {$x2 - $xa}] [expr {$y2 - $ya}]
+            }
+        }
+        $encoder end
+        incr fixed
+    }
+    if {!$fixed} {
+        error "trunk fix: no laid trunk net found"
+    }
+    puts "trunk fix: $fixed trunk nets turned into FIXED wire"
+}
+
+# metal of a laid trunk wire: the centre line, extended by half the width and
+# by its growth to the minimum area, along the layer's direction when it has
+# no length
+proc trunk_rectangle {layer xa ya xb yb grow} {
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    set half [expr {[$tech_layer getWidth] / 2}]
+    if {$xa != $xb || ($ya == $yb && [$tech_layer getDirection] eq "HORIZONTAL")} {
+        return [list [expr {min($xa, $xb) - $half - $grow}] [expr {$ya - $half}] \
+            [expr {max($xa, $xb) + $half + $grow}] [expr {$ya + $half}]]
+    }
+    return [list [expr {$xa - $half}] [expr {min($ya, $yb) - $half - $grow}] \
+        [expr {$xa + $half}] [expr {max($ya, $yb) + $half + $grow}]]
+}
+
+# The leaf nets routed alone by flow/leaf_route.tcl come back as FIXED wire,
+# all of them or those named: a piece of the layer's width as a centre line,
+# anything wider as a patch, and a via at the origin that its outline gives.
+proc fix_leaf_nets {file {only {}}} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set channel [open $file r]
+    set pieces [dict create]
+    foreach line [split [read $channel] \n] {
+        if {$line eq ""} continue
+        dict lappend pieces [lindex $line 0] [lrange $line 1 end]
+    }
+    close $channel
+    if {![dict size $pieces]} {
+        error "leaf fix: $file holds no wire"
+    }
+    set fixed 0
+    dict for {name list} $pieces {
+        if {[llength $only] && $name ni $only} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "leaf fix: no net $name"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        foreach piece $list {
+            lassign $piece kind object x1 y1 x2 y2
+            if {$kind eq "via"} {
+                set via [$tech findVia $object]
+                set bounds [$via getBBox]
+                set x [expr {$x1 - [$bounds xMin]}]
+                set y [expr {$y1 - [$bounds yMin]}]
+                $encoder newPath [$via getBottomLayer] FIXED
+                $encoder addPoint $x $y
+                $encoder addTechVia $via
+                continue
+            }
+            set layer [$tech findLayer $object]
+            set half [expr {[$layer getWidth] / 2}]
+            $encoder newPath $layer FIXED
+            if {$y2 - $y1 == 2 * $half && $x2 - $x1 > 2 * $half} {
+                set y [expr {$y1 + $half}]
+                $encoder addPoint [expr {$x1 + $half}] $y
+                $encoder addPoint [expr {$x2 - $half}] $y
+            } elseif {$x2 - $x1 == 2 * $half && $y2 - $y1 > 2 * $half} {
+                set x [expr {$x1 + $half}]
+                $encoder addPoint $x [expr {$y1 + $half}]
+                $encoder addPoint $x [expr {$y2 - $half}]
+            } else {
+                set x [expr {($x1 + $x2) / 2}]
+                set y [expr {($y1 + $y2) / 2}]
+                $encoder addPoint $x $y
+                $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+            }
+        }
+        $encoder end
+        $net setDoNotTouch 1
+        incr fixed
+    }
+    if {$fixed != ([llength $only] ? [llength $only] : [dict size $pieces])} {
+        error "leaf fix: $fixed of the leaf nets asked for found in $file"
+    }
+    puts "leaf fix: $fixed leaf nets laid as FIXED wire"
+}
