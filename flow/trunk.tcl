@@ -82,6 +82,8 @@ proc index_add {layer x1 y1 x2 y2 owner} {
 # The clearance doubles the minimum spacing on the trunk layers, which keeps
 # the next track free as the trunk rule did. Below them it covers the layer's
 # end-of-line rule. Rails are the exception: the access points respect them.
+# From M4 up a supply strap is a wide wire, which asks for 72 nm (spacing
+# table), so a laid shape keeps 78 nm from it, and 0.1 um on the trunk layers.
 proc clearance {layer owner} {
     if {[dict exists $::cut_clearance $layer]} {
         return [dict get $::cut_clearance $layer]
@@ -95,7 +97,7 @@ proc clearance {layer owner} {
         if {$level < 3} {
             return [expr {int(0.032 * $::dbu)}]
         }
-        return [expr {$owner eq "supply" ? int(0.06 * $::dbu) : int(0.04 * $::dbu)}]
+        return [expr {$owner eq "supply" ? int(0.078 * $::dbu) : int(0.04 * $::dbu)}]
     }
     if {$owner eq "supply"} {
         return [expr {int(0.1 * $::dbu)}]
@@ -116,8 +118,16 @@ foreach layer [$tech getLayers] {
     dict set cut_clearance [$layer getName] [expr {$spacing + int(0.006 * $dbu)}]
 }
 
+# a shape past the outline would reach into an abutted neighbour
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
 proc is_free {layer x1 y1 x2 y2 net} {
     global index bin
+    lassign $::die_box left bottom right top
+    if {$x1 < $left || $y1 < $bottom || $x2 > $right || $y2 > $top} {
+        return 0
+    }
     set margin [expr {max([clearance $layer $net], [clearance $layer supply])}]
     for {set bx [expr {($x1 - $margin) / $bin}]} {$bx <= ($x2 + $margin) / $bin} {incr bx} {
         for {set by [expr {($y1 - $margin) / $bin}]} {$by <= ($y2 + $margin) / $bin} {incr by} {
