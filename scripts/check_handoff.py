@@ -586,6 +586,7 @@ class Check:
                      f"{' '.join(layers)}, {' '.join(map(str, widths))} um wide at {' '.join(map(str, pitches))} um, "
                      f"{'y' if vertical else 'x'} {low} to {high} of {height if vertical else width} um")
         covered = []
+        shapes = []
         obstruction = re.search(r"^\s*OBS\b(.*?)^\s*END\b", open(self.path(f"{level}.lef")).read(), re.S | re.M)
         if obstruction:
             layer = None
@@ -593,9 +594,24 @@ class Check:
                 words = line.split()
                 if words[:1] == ["LAYER"]:
                     layer = words[1]
-                elif words[:1] == ["RECT"] and [float(word) for word in words[1:5]] == [0.0, 0.0, width, height]:
-                    covered.append(layer)
+                elif words[:1] == ["RECT"]:
+                    box = [float(word) for word in words[1:5]]
+                    if box == [0.0, 0.0, width, height]:
+                        covered.append(layer)
+                    shapes.append((f"OBS {layer}", box))
         self.say(f"  {level}: obstructions over the whole outline on {' '.join(covered) or 'no layer'}")
+
+        # a shape past the outline reaches into the neighbour of an abutted macro
+        outside = [(name, *box) for name, box in shapes if box[0] < 0 or box[1] < 0 or box[2] > width or box[3] > height]
+        for name, pin in lef["pins"].items():
+            for layer, x0, y0, x1, y1 in pin["shapes"]:
+                if x0 < 0 or y0 < 0 or x1 > width or y1 > height:
+                    outside.append((f"PIN {name} {layer}", x0, y0, x1, y1))
+        for shape in outside[:5]:
+            self.fail(f"{level}.lef: {shape[0]} at {shape[1]} {shape[2]} {shape[3]} {shape[4]} lies outside the "
+                      f"outline 0 0 {width} {height}")
+        if len(outside) > 5:
+            self.fail(f"{level}.lef: {len(outside) - 5} more shapes outside the outline")
 
     def chain(self, lef, figures):
         pins = lef["pins"]
