@@ -520,8 +520,25 @@ of the spine. Leaf nets stay on M2 to M4 at both levels.
      - M6, M7
      - M2 to M4
 
-Each level reports that every trunk net lies only on its assigned layers, and
-sign-off needs that report clean. The derates, the transition limits (80 ps on
+The routers have no layer range for a single net, so neither would keep a trunk
+on its pair. The trunks are therefore laid by script after the tree is built, and
+the routers only route around them. The tree builder's buffers and topology stay
+as built, because it balances the gated engine branch and the slices' clock pins
+against the top's flops. Each trunk net becomes a comb on its two layers: a via
+stack at each pin from the router's own access point, with pieces of at most
+0.45 um on the layers below, a tooth on one trunk layer and a backbone on the
+other. Its wires keep twice the layer's spacing from every other laid trunk, so a
+trunk wire has a free track on each side, and 0.1 um from the supply straps
+(78 nm on M4 and M5 below them, because a strap is a wide wire, which asks for
+72 nm). No shape is laid past the outline. Its cuts keep the cut layer's spacing plus 6 nm from every other cut, those of the
+same net included (40 nm from V3 up, whose only rule is the 34 nm default of
+the cut spacing table). The leaf nets are also routed alone, on M2 to M4 only,
+and their wires are kept with the router's minimum-area patches. At the top
+those wires are laid and the other nets are routed around them. The slice, whose
+rows are fuller, is routed with its leaves free, and an ECO then replaces any
+leaf that left M2 to M4 by its leaf-only route and routes again around it. Each
+level reports that every trunk net lies only on its assigned layers and every
+leaf net on M2 to M4, and sign-off needs that report clean. The derates, the transition limits (80 ps on
 data, 50 ps on clocks) and the trunk layers are derived from the installed kit by
 ``flow/long_life.tcl``, which only tightens what the kit gives and is sourced
 unchanged by every stage and every mode.

@@ -144,15 +144,15 @@ and pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 |---|---|
 | `make ci` | the test command (also `bash .ci/run`): model tests, vector and design-description checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice through placement with its checks, and `signoff run --early` at both levels |
 | `make place` | both levels from RTL through placement, a database after every stage in `build/<level>/` |
-| `make slice-finish slice-views` | the slice's clock tree, routing, fill, GDS, and its LEF and SS, TT and FF Liberty views |
-| `make cluster-finish` | the top's clock tree, routing, fill and GDS |
+| `make slice-finish slice-views` | the slice's clock tree, laid clock trunks, routing with the leaf nets routed first, the routing ECO, fill, GDS, and its LEF and SS, TT and FF Liberty views |
+| `make cluster-finish` | the same stages for the top, through fill and GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and flat SDC per mode, with a manifest; then the package check (`scripts/check_handoff.py`), which reads the package as the receiving team would and fails on a port mismatch, an SDC that names a file, or any unlisted warning |
 | `make signoff` | both levels rebuilt to GDS, both whole sign-off runs and every own check below; one line a step in `build/signoff_all/summary.txt` |
 | `make flat-timing` | the whole cluster timed flat in OpenSTA from both levels' final netlists and parasitics, one session per mode and corner; fails on any unconstrained endpoint or unclocked register |
 | `make level-report` | utilization of the slice, the spine and the channel, channel width, SLVT share, each mode's derates, and the static IR drop of both levels per rail against 2.5% |
 | `make slice-check`, `make cluster-check` | the floorplan and scan targets on the placed databases |
 | `make slice-place-checks` | unconstrained endpoints, unmatched constraints, illegal macros, open supplies |
-| `make slice-trunks`, `make cluster-trunks` | the trunk report of a routed level |
+| `make slice-trunks`, `make cluster-trunks` | the trunk report of a routed level (trunk nets on their pair, leaf nets on M2 to M4) |
 | `make slice-scan-sim`, `make cluster-scan-sim` | a shift simulation through every scan chain |
 | `make fourstate` | the four-state Icarus run of the cluster RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
