@@ -90,16 +90,20 @@ proc clearance {layer owner} {
     }
     set spacing [[$::tech findLayer $layer] getSpacing]
     set level [lsearch $::routing_layers $layer]
-    if {$owner eq "supply" && $level < 2} {
+    if {$owner in {supply strap} && $level < 2} {
         return $spacing
     }
     if {$level < $::lower_index} {
         if {$level < 3} {
             return [expr {int(0.032 * $::dbu)}]
         }
-        return [expr {$owner eq "supply" ? int(0.078 * $::dbu) : int(0.04 * $::dbu)}]
+        switch -- $owner {
+            strap {return [expr {int(0.078 * $::dbu)}]}
+            supply {return [expr {int(0.06 * $::dbu)}]}
+            default {return [expr {int(0.04 * $::dbu)}]}
+        }
     }
-    if {$owner eq "supply"} {
+    if {$owner in {supply strap}} {
         return [expr {int(0.1 * $::dbu)}]
     }
     return [expr {$::relaxed ? $spacing + int(0.016 * $::dbu) : 2 * $spacing}]
@@ -128,7 +132,7 @@ proc is_free {layer x1 y1 x2 y2 net} {
     if {$x1 < $left || $y1 < $bottom || $x2 > $right || $y2 > $top} {
         return 0
     }
-    set margin [expr {max([clearance $layer $net], [clearance $layer supply])}]
+    set margin [expr {max([clearance $layer $net], [clearance $layer strap])}]
     for {set bx [expr {($x1 - $margin) / $bin}]} {$bx <= ($x2 + $margin) / $bin} {incr bx} {
         for {set by [expr {($y1 - $margin) / $bin}]} {$by <= ($y2 + $margin) / $bin} {incr by} {
             if {![dict exists $index $layer,$bx,$by]} continue
@@ -186,7 +190,8 @@ foreach net [$block getNets] {
             } else {
                 set layer [[$box getTechLayer] getName]
                 if {$layer eq "M1"} continue
-                index_add $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] supply
+                set wide [expr {min([$box getDX], [$box getDY]) > [[$tech findLayer $layer] getWidth]}]
+                index_add $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {$wide ? "strap" : "supply"}]
             }
         }
     }
