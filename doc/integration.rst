@@ -8,12 +8,12 @@ and registers are given in the Crinoid-NNE interface, and its floorplan, clockin
 and budgets in the Crinoid-NNE plan. This manual gives what chip integration needs
 beyond those.
 
-Figures marked as from the current build come from run M6, a build of commit
-82698b0 from a clean clone, and are taken from the report of its hand-off check
-(`Rebuilding the views`_) and from the manifest of its package. The check passed.
-The RTL, constraints and flow from synthesis to GDS are those of run M2, and only
-the writing of the views has changed since. The figures change with every rebuild
-of the clock trees and are refreshed from that report.
+Figures marked as from the current build come from run M9, the Release 1.0 build
+of commit 5ced727 from a clean clone, and are taken from the report of its
+hand-off check (`Rebuilding the views`_) and from the manifest of its package. The
+check passed. In that build the clock trunks of both levels are laid by script
+(Crinoid-NNE plan, Clocking). The figures change with every rebuild of the
+clock trees and are refreshed from that report.
 
 Views
 =====
@@ -196,32 +196,32 @@ carry no derate.
      - hold (ps)
      - clock to output (ps)
    * - ``sample_in``, ``sample_valid``
-     - -64.8
-     - 147.5
+     - -70.7
+     - 152.6
      -
    * - ``soft_out``, ``soft_valid``
      -
      -
-     - 404.7 to 469.3
+     - 415.3 to 474.4
    * - ``wchain_in_data``, ``wchain_in_valid``
-     - -67.9
-     - 130.7
+     - -83.3
+     - 136.2
      -
    * - ``wchain_out_data``, ``wchain_out_valid``
      -
      -
-     - 346.2 to 376.5
+     - 345.0 to 384.2
    * - AHB-Lite inputs
-     - 130.9
-     - 5.4
+     - 132.3
+     - 5.6
      -
    * - AHB-Lite outputs
      -
      -
-     - 175.0 to 212.1
+     - 176.0 to 209.7
 
-The SS view also gives ``scan_en`` a setup arc of 2,479.8 ps and ``core_rst_n`` one
-of 397.7 ps. In functional use ``scan_en`` and ``test_mode`` are held at 0 by case
+The SS view also gives ``scan_en`` a setup arc of 2,465.6 ps and ``core_rst_n`` one
+of 397.9 ps. In functional use ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis, so their arcs apply in the shift modes only, at 10 ns. ``core_rst_n`` is
 timed as an asynchronous input with the maximum delay above.
 
@@ -257,40 +257,40 @@ text by more than 0.01 ps.
      - netlist max (ps)
    * - SS
      - ``core_clk``
-     - 208.1 / 227.9
-     - 255.3 / 278.8
-     - 208.2 / 227.9
-     - 255.3 / 278.8
+     - 210.7 / 230.3
+     - 253.2 / 276.5
+     - 210.7 / 230.3
+     - 253.2 / 276.5
    * - SS
      - ``hclk``
-     - 61.1 / 67.1
-     - 68.1 / 73.6
-     - 61.1 / 67.1
-     - 68.1 / 73.6
+     - 61.5 / 67.4
+     - 68.6 / 74.1
+     - 61.5 / 67.4
+     - 68.6 / 74.1
    * - TT
      - ``core_clk``
-     - 155.0 / 164.0
-     - 199.6 / 210.5
-     - 155.0 / 164.0
-     - 199.6 / 210.5
+     - 157.3 / 166.4
+     - 196.4 / 207.2
+     - 157.3 / 166.4
+     - 196.4 / 207.2
    * - TT
      - ``hclk``
-     - 45.9 / 48.1
-     - 51.0 / 53.2
-     - 45.9 / 48.1
-     - 51.0 / 53.2
+     - 46.2 / 48.4
+     - 51.3 / 53.5
+     - 46.2 / 48.4
+     - 51.3 / 53.5
    * - FF
      - ``core_clk``
-     - 124.4 / 128.3
-     - 167.3 / 173.1
-     - 124.4 / 128.3
-     - 167.3 / 173.1
+     - 126.9 / 131.0
+     - 163.3 / 169.1
+     - 126.9 / 131.0
+     - 163.3 / 169.1
    * - FF
      - ``hclk``
-     - 37.4 / 38.2
-     - 41.5 / 42.5
-     - 37.4 / 38.2
-     - 41.5 / 42.5
+     - 37.6 / 38.5
+     - 41.8 / 42.8
+     - 37.6 / 38.5
+     - 41.8 / 42.8
 
 Resets
 ------
@@ -351,23 +351,23 @@ uncertainty.
      - setup slack (ps)
      - hold slack (ps)
    * - SS
-     - 346.2 to 376.5
-     - -67.9
-     - 130.7
-     - 604.4
-     - 207.5
+     - 345.0 to 384.2
+     - -83.3
+     - 136.2
+     - 612.1
+     - 200.8
    * - TT
-     - 254.3 to 273.8
-     - -60.5
-     - 105.2
-     - 699.7
-     - 141.1
+     - 253.2 to 281.1
+     - -71.1
+     - 108.9
+     - 703.1
+     - 136.3
    * - FF
-     - 201.7 to 215.7
-     - -54.2
-     - 91.7
-     - 751.5
-     - 102.0
+     - 200.4 to 222.4
+     - -62.4
+     - 94.0
+     - 753.0
+     - 98.4
 
 The first cluster of a lane is the leader (``CTRL.LEADER`` = 1). It ignores
 ``wchain_in``, whose pins the lane ties to 0, and its engine drives the chain. The
@@ -413,7 +413,7 @@ rails.
 The static IR-drop limit of 2.5% of the supply is split as 1.0% inside a slice,
 from its M6 pins to its rails, and 1.5% at the top, from the M9 straps to the
 slices' pins and the top's rails (Crinoid-NNE plan, Power grid). The shares are
-counted against the SS supply of 0.63 V. In run M6, sign-off measured the largest
+counted against the SS supply of 0.63 V. In run M9, sign-off measured the largest
 drop on ``VDD``, 3.91 mV in the slice (0.62%) and 6.74 mV at the top (1.07%).
 Sign-off states the same drops against the typical 0.70 V, as 0.56% and 0.96%.
 The two drops add, so the cluster uses the whole 2.5% from its M9 straps to
@@ -421,7 +421,7 @@ any cell, and no share of it is left to the lane. The lane's own drop above M9
 comes on top and must be budgeted by the chip.
 
 With the testbench's workload at the typical corner, the top's sign-off run of
-run M6 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
+run M9 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
 SRAMs are counted at the specification's 2 or 3 mW each, so the power and the
 IR-drop figures are estimates.
 

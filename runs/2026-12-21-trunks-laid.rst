@@ -276,16 +276,70 @@ script holds (36 nm) is not the rule that the V5 cut spacing table asks for
 there; and a leaf re-laid by the ECO loses the router's minimum-area patches.
 Both are left for a further attempt.
 
+Fourth attempt: cut spacing and leaf patches
+=============================================
+
+The two causes left above were found on a copy of the remedied slice.
+
+The V5 markers all lie between two cuts of one trunk net: 7 gaps of 24 nm
+between cuts on neighbouring M5 tracks (48 nm apart) and 8 of 32 nm on
+neighbouring M6 tracks (64 nm apart), for example two cuts of
+``clknet_5_12__leaf_core_clk`` at x 34.368 and 34.416 um. V3 to V6 have no
+spacing of their own in the technology LEF, only a LEF58 cut spacing table whose
+default of 34 nm holds between cuts of one net too (the deck's V5.S.1-2-3 asks
+for 33 nm). The script entered a net's own cuts into its index only once the
+whole net was laid, so the cuts of one tooth, and of two teeth of one net, were
+never held apart. The same reading also showed that V3's clearance had been 6 nm.
+
+The leaf markers (M2 minimum area, V1 enclosure and an M2 corner) lay on the three
+leaves that the ECO laid again, ``clknet_leaf_102_core_clk``,
+``clknet_leaf_246_core_clk`` and ``clknet_leaf_248_core_clk``. The database's
+path iterator, which wrote the leaf wires out, skips the router's patches.
+
+``flow/trunk.tcl`` now takes each cut layer's clearance from its spacing or the
+table's default, plus 6 nm (24 nm on V1 and V2, 40 nm from V3 up), and keeps the
+cuts of a tooth apart from each other and from those of the teeth already chosen
+for the net. All 54 trunk nets of the slice were still laid. ``flow/leaf_route.tcl``
+decodes the patches from the wire's own encoding and writes them with the leaf
+wires (2,653 in the slice); the 48,893 patches of the earlier final database,
+decoded the same way, matched its DEF one for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice, copy at 4 threads
+     - remedies of attempt 3
+     - fourth attempt
+   * - trunk report findings
+     - 0
+     - 0
+   * - routing markers (sign-off)
+     - 25
+     - 0
+   * - drc markers (sign-off, default draw and ``--seed 2``)
+     - 13
+     - 0 and 0
+   * - whole sign-off run
+     - not run
+     - SIGNOFF PASS, setup +15.7 ps, hold +5.5 ps
+
+The main route still lifts the same three leaves above M4, and the ECO still
+lays them again. This was taken into the flow at commit b89246f and built from
+a clean clone in the release run (`Release 1.0`_).
+
+.. _Release 1.0: 2026-12-21-release-1.0.rst
+
 What failed or was not run
 ==========================
 
-- The laid trunks were not taken into the flow: commit 82698b0 returns the flow
-  to the router's trunks of run M2, and the scripts of this attempt
-  (``flow/trunk.tcl``, ``flow/trunk_fix.tcl``, ``flow/leaf_route.tcl``,
-  ``flow/eco.tcl``) stand in the history at commit 43639b6.
+- The third attempt's laid trunks were not taken into the flow: commit 82698b0
+  returned the flow to the router's trunks of run M2. The fourth attempt took the
+  scripts back from commit 43639b6 with the remedies above (commit b89246f), and
+  the clearances to wide straps and the outline were added after run M8
+  (commits 122f9f3 and 0a84ace); run M9 built them from a clean clone.
 - The top was not built from M4's slice views, nor signed off, with the laid
-  trunks; its figures above are from the copy built on M2's slice views.
-- Insertion delay and skew of the top were not compared, because no sign-off run
-  of the top with laid trunks exists.
+  trunks of the third attempt; its figures above are from the copy built on M2's
+  slice views. Runs M8 and M9 built and signed off the top with the fourth
+  attempt's trunks.
 - The slice's ``--record`` run of M4 wrote its figures to ``runs/signoff.csv``;
-  run M6's repeat has since replaced them.
+  later runs have since replaced them.
