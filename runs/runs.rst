@@ -203,6 +203,39 @@ tree and routing exist, so those columns read "not run".
      - 0; drc and lvs pass at both levels
      - as M2; die areas at the locked goals
      - `make signoff M6`_
+   * - M7
+     - 5c9c862
+     - both
+     - release run of the router's trunks from a clean clone: ``make signoff`` as M6 (layouts the same), ``signoff run --release`` SIGNOFF PASS at both levels, DRC with seeds 2 and 3 at both levels; trunk report fails as in M6; superseded by M9
+     - +26.8 (slice), +72.9 (top)
+     - 0
+     - +8.7 (slice), +6.9 (top)
+     - 0
+     - 0; drc windows 65 of 88 (slice) and 137 of 384 (top), 0 markers
+     - as M6
+     - `Release 1.0`_
+   * - M8
+     - b89246f
+     - both
+     - ``make signoff`` from a clean clone with the trunks of the fourth attempt: slice SIGNOFF PASS, top SIGNOFF FAIL on 7 M5 spacing markers between laid stacks and a wide strap; trunk report clean at both levels; the package's LEF had two hclk vias 11 nm past the outline
+     - +15.6 (flat), +15.7 (slice), +75.8 (top)
+     - 0
+     - +5.5 (slice), +3.8 (top)
+     - 0
+     - 0 (router); top routing 7 markers in sign-off; drc pass at both levels
+     - as M6
+     - `Release 1.0`_
+   * - M9
+     - 5ced727
+     - both
+     - Release 1.0 from a clean clone, laid trunks with the strap and outline clearances: ``make signoff`` SIGNOFF PASS at both levels and every own check passing (trunk report clean at both levels), ``make handoff`` HANDOFF CHECK PASS, ``signoff run --release`` SIGNOFF PASS at both levels, DRC with seeds 2 to 5 at both levels
+     - +15.6 (flat), +15.7 (slice), +75.8 (top)
+     - 0
+     - +3.0 (flat), +5.5 (slice), +3.8 (top)
+     - 0
+     - 0; drc windows 72 of 88 (slice) and 193 of 384 (top), 0 judged markers
+     - as M6
+     - `Release 1.0`_
 
 .. _Sizing: 2026-12-20-sizing.rst
 .. _Placement: 2026-12-20-placement.rst
@@ -212,9 +245,12 @@ tree and routing exist, so those columns read "not run".
 .. _make signoff: 2026-12-21-make-signoff.rst
 .. _Clock trunks laid: 2026-12-21-trunks-laid.rst
 .. _make signoff M6: 2026-12-21-make-signoff-m6.rst
+.. _Release 1.0: 2026-12-21-release-1.0.rst
 
-Report excerpts are in ``runs/reports/`` and the layout pictures in
-``runs/img/``. The trunk report's cause and the first two attempts at a fix are
-in `Clock trunks`_, the third in `Clock trunks laid`_.
+Report excerpts and layout pictures of run M9 (Release 1.0) are in
+``runs/reports/`` and ``runs/img/`` (placement, clock tree and routing of each
+level); excerpts of earlier runs stand in the history. The trunk report's cause
+and the first two attempts at a fix are in `Clock trunks`_, the third and fourth
+in `Clock trunks laid`_.
 
 .. _Clock trunks: 2026-12-20-trunks.rst

@@ -1,30 +1,30 @@
 name,figure,value
 nne_cluster,bench_latency_cycles,12
 nne_cluster,bench_symbols_per_cycle,4
-nne_cluster,cell_area_um2,1831.35
+nne_cluster,cell_area_um2,1831.95
 nne_cluster,core_area_um2,36579.1
 nne_cluster,die_area_um2,37003.5
 nne_cluster,excepted_endpoints,2948
 nne_cluster,exceptions,18
-nne_cluster,hold_slack_ns,0.006916
+nne_cluster,hold_slack_ns,0.003808
 nne_cluster,max_delays_ns,0.941
 nne_cluster,period_ns,0.941
-nne_cluster,power_mw,109.95
-nne_cluster,setup_slack_ns,0.0729
+nne_cluster,power_mw,109.972
+nne_cluster,setup_slack_ns,0.075753
 nne_cluster,synth_cells,10750
 nne_cluster,timed_endpoints,18166
-nne_cluster,wire_length_um,98841.5
+nne_cluster,wire_length_um,98462
 nne_slice,bench_latency_cycles,12
 nne_slice,bench_symbols_per_cycle,4
-nne_slice,cell_area_um2,3993.52
+nne_slice,cell_area_um2,3994.09
 nne_slice,core_area_um2,7086.03
 nne_slice,die_area_um2,7271.77
 nne_slice,excepted_endpoints,0
 nne_slice,exceptions,8
-nne_slice,hold_slack_ns,0.008655
+nne_slice,hold_slack_ns,0.005524
 nne_slice,period_ns,0.941
-nne_slice,power_mw,24.5806
-nne_slice,setup_slack_ns,0.026797
+nne_slice,power_mw,24.5922
+nne_slice,setup_slack_ns,0.015671
 nne_slice,synth_cells,25962
 nne_slice,timed_endpoints,26136
-nne_slice,wire_length_um,142552
+nne_slice,wire_length_um,141995

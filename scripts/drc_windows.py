@@ -44,7 +44,10 @@ def main(folders):
     total = None
     failed = 0
     for folder in map(pathlib.Path, folders):
-        report = json.loads((folder / "report.json").read_text())
+        try:
+            report = json.loads((folder / "report.json").read_text())
+        except (OSError, ValueError) as error:
+            raise SystemExit(f"{folder}: report.json not read ({error})")
         drc = report["checks"].get("drc")
         if not isinstance(drc, dict):
             raise SystemExit(f"{folder}: no drc check in report.json")

@@ -18,26 +18,30 @@ soft outputs at its east mouth.
 
 ## Status
 
-`make signoff` from a clean clone of commit 82698b0 (run M6,
-`runs/2026-12-21-make-signoff-m6.rst`) rebuilt both levels to GDS and the
-hand-off package (HANDOFF CHECK PASS), and gave SIGNOFF PASS at both levels:
-`signoff run signoff/nne_slice.toml` (28 checks passed) and
-`signoff run signoff/nne_cluster.toml` (29 passed), the outline goals included.
-Repeated with `--record` in the project's own checkout on the same layouts, where
-the locked limits are compared too, both runs again gave SIGNOFF PASS (figures in
-`runs/signoff.csv`). Its layouts are byte for byte those of run M2, because the
-flow's scripts from placement to GDS are unchanged since then; the views and the
-hand-off check are new. Every figure below comes from run M6 unless its row
-names another run. The commits after 82698b0 change only documents and records.
+Release 1.0 is the build of commit 5ced727 from a clean clone (run M9,
+`runs/2026-12-21-release-1.0.rst`). `make signoff THREADS=8` rebuilt both levels to
+GDS and the hand-off package (HANDOFF CHECK PASS) and gave SIGNOFF PASS at both
+levels, `signoff run signoff/nne_slice.toml` (29 checks passed) and
+`signoff run signoff/nne_cluster.toml` (30 passed), with the locked limits
+compared. `signoff run --release`, which applies the release bars, gave SIGNOFF
+PASS at both levels on the same build. Every own check of `make signoff` passed:
+the floorplan targets, the scan shift of every chain, the four-state run, the
+trunk report of both levels, flat timing and the level report. Sign-off's DRC was
+run again with seeds 2 to 5 at both levels (figures below). Every figure below
+comes from run M9 unless its row names another run. The commits after 5ced727
+change only documents, records and `signoff/pending`.
 
-The design is not signed off by the specification's rule, because one own check
-fails: the trunk report, which finds short pieces of clock trunk wire below the
-trunk layers near tree buffers (32 in the slice, 37 at the top). Three attempts
-at a fix are recorded. The third laid every trunk by script and made the report
-clean at both levels, but its via stacks broke sign-off's routing and DRC rules
-in the slice, so the flow keeps the router's trunks
-(`runs/2026-12-21-trunks-laid.rst`). The report stands in `signoff/pending` with
-its best figure and cause. Every other own check passes.
+The design is signed off by the specification's rule: both levels give SIGNOFF
+PASS, with the release bars too, every own check passes, and `signoff/pending`
+is empty. This is the first build in which the clock trunks are laid by script
+at both levels (`runs/2026-12-21-trunks-laid.rst`), so the trunk report, which
+failed in runs M6 and M7 with the router's trunks, is clean.
+
+To rebuild the release, run `make signoff THREADS=8` in a clean clone (105
+minutes on 15 cores in run M9): it builds both levels to GDS, writes the hand-off
+package to `build/handoff/` with its check, and runs both sign-off runs and every
+own check. `make handoff` alone builds the package and checks it. The `Use`
+table below lists the other targets.
 
 ## Targets and results
 
@@ -46,30 +50,30 @@ are estimates.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
-| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload`, sign-off of both levels, M6 |
-| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload` |
-| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +26.8 ps | slice sign-off, M6 |
-| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +8.7 ps | slice sign-off, M6 |
-| top setup, every mode and corner | +72.9 ps | top sign-off, M6 |
-| top hold, every mode and corner | +6.9 ps | top sign-off, M6 |
-| whole cluster timed flat, every mode at SS and FF | setup +26.7 ps, hold +6.5 ps; no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M6 |
-| max transition 80 ps data, 50 ps clock | met at both levels | sign-off of both levels, M6 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V | `make level-report` from both sign-off runs, M6 |
-| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck) | sign-off of both levels, M6 |
-| outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M6 |
-| placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +80.0 ps | P2, T3 |
-| about 24,000 cells per slice | 25,962 (HIDDEN1 = 3); the plan gives the reason | slice sign-off, M6 |
-| about 14,000 cells in the top | 10,750; the plan gives the reason | top sign-off, M6 |
-| utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M6 |
-| top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M6 |
-| SLVT at most 32% of each level's cells | slice 0.2%, top 0.1% | `make level-report`, M6 |
-| aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M6 |
-| scan chains at most 1,000 flops | slice 792 max, top 561 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M6 |
-| no unknown control output after reset | passes | `make fourstate`, M6 |
-| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | CI and sign-off |
-| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | CI and sign-off |
-| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | fails: slice 32, top 37 short pieces below the trunk layers; the laid trunks of the third attempt gave 0 and 0, but failed sign-off's routing and DRC in the slice | `make slice-trunks`, `make cluster-trunks`, M6; `runs/2026-12-21-trunks-laid.rst` |
-| hand-off package reads back cleanly | one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean | `make handoff`, M6 |
+| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload`, sign-off of both levels, M9 |
+| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M9 |
+| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps | slice sign-off, M9 |
+| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps | slice sign-off, M9 |
+| top setup, every mode and corner | +75.8 ps | top sign-off, M9 |
+| top hold, every mode and corner | +3.8 ps | top sign-off, M9 |
+| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +3.0 ps; no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M9 |
+| max transition 80 ps data, 50 ps clock | met at both levels | sign-off of both levels, M9 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M9 |
+| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); DRC windows drawn with the default draw and seeds 2 to 5: 72 of the slice's 88 windows and 193 of the top's 384, no judged marker | sign-off of both levels and `--only drc --seed N`, M9 |
+| outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M9 |
+| placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +79.4 ps | placement reports of both levels, M9 |
+| about 24,000 cells per slice | 25,962 (HIDDEN1 = 3); the plan gives the reason | slice sign-off, M9 |
+| about 14,000 cells in the top | 10,750; the plan gives the reason | top sign-off, M9 |
+| utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M9 |
+| top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M9 |
+| SLVT at most 32% of each level's cells | slice 0.1%, top 0.1% | `make level-report`, M9 |
+| aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M9 |
+| scan chains at most 1,000 flops | slice 792 max, top 561 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M9 |
+| no unknown control output after reset | passes | `make fourstate`, M9 |
+| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | CI and sign-off, M9 |
+| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | CI and sign-off, M9 |
+| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice, 36 and 215 at the top, every trunk laid by script | `make slice-trunks`, `make cluster-trunks`, M9 |
+| hand-off package reads back cleanly | one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M9 |
 
 ## Power feed
 
@@ -104,31 +108,30 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the integration
 notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the
 bit-exact reference model and its vectors (`model/`, `tests/cases/`), the whole
 RTL at full size, frozen, the testbench (eleven runs), the constraints of both
-levels in all four modes, the flow of both levels from RTL to GDS, the hand-off
-views with their package check, both levels' sign-off runs with the outline
-goals, flat timing with every endpoint timed in every mode, the IR-drop sum of
-both levels per rail, and CI (model tests, vector and design checks, bench,
-mutants and coverage at both levels, the slice through placement with its
-checks, early sign-off at both levels).
+levels in all four modes, the flow of both levels from RTL to GDS with the clock
+trunks laid by script, the hand-off views with their package check, both levels'
+sign-off runs with the outline goals and with the release bars, the trunk report
+at both levels, flat timing with every endpoint timed in every mode, the IR-drop
+sum of both levels per rail, the release record, and CI (model tests, vector and
+design checks, bench, mutants and coverage at both levels, the slice through
+placement with its checks, early sign-off at both levels).
 
-Open:
+Open, and weaknesses that stand without failing a check:
 
-- The trunk report (`signoff/pending`): 32 pieces of trunk wire below the trunk
-  layers in the slice (0.06 to 3.0 um on M2 to M4) and 37 at the top (up to
-  15.2 um on M5), because the detailed router has no layer range for a net. Three
-  attempts are recorded. The first two, a trunk pass behind blockages and an ECO
-  on the routed top, left 7 and 40 findings (`runs/2026-12-20-trunks.rst`). The
-  third laid every trunk by script before routing and routed the leaves alone on
-  M2 to M4: the report was clean at both levels, but the laid via stacks broke
-  sign-off's routing and DRC rules in the slice (M2 minimum area and V1
-  enclosure, V5 spacing, spacing to the straps), so it was not taken into the
-  flow (`runs/2026-12-21-trunks-laid.rst`, scripts at commit 43639b6).
-- Release 1.0 has not been run: `signoff run --release`, further DRC windows
-  with other seeds, and the release record.
+- The SRAM macros have typical views only and no layout in the kit, so they stream
+  as outlines, every path through them is an estimate, and the power and IR-drop
+  figures take their power from the specification. The integration notes say
+  what this leaves for the lane's top to merge or re-time.
+- Sign-off's DRC runs on a sample of windows. With the default draw and seeds 2
+  to 5 it covered 72 of the slice's 88 windows and 193 of the top's 384 (run
+  M9); the other windows were not checked by it.
 - One slice mutant survives (a shift-15 compare), which no legal first-layer sum
   can reach, by the arithmetic of the specification.
-- The SRAM macros have typical views only and no layout in the kit, so they stream
-  as outlines and every path through them is an estimate.
+- Hold margins are small at the fast corner: +3.8 ps at the top's sign-off and
+  +3.0 ps in flat timing (`func` at FF), against 8 ps of hold uncertainty that
+  both already include.
+- LVS is sign-off's trace of the layout against the netlist, since the kit has
+  no LVS deck.
 
 ## Tools
 
