@@ -29,7 +29,9 @@ the floorplan targets, the scan shift of every chain, the four-state run, the
 trunk report of both levels, flat timing and the level report. Sign-off's DRC was
 run again with seeds 2 to 5 at both levels (figures below). Every figure below
 comes from run M9 unless its row names another run. The commits after 5ced727
-change only documents, records and `signoff/pending`.
+change only documents, records, `signoff/pending` and an error message of
+`scripts/drc_windows.py`. CI (`bash .ci/run`, the test command) passed on a
+fresh clone of commit 7c0e860 with an empty HOME: 11 passed, 0 failed.
 
 The design is signed off by the specification's rule: both levels give SIGNOFF
 PASS, with the release bars too, every own check passes, and `signoff/pending`
