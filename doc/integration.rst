@@ -8,8 +8,9 @@ and registers are given in the Crinoid-NNE interface, and its floorplan, clockin
 and budgets in the Crinoid-NNE plan. This manual gives what chip integration needs
 beyond those.
 
-Figures marked as from the current build come from run M9, the Release 1.0 build
-of commit 5ced727 from a clean clone, and are taken from the report of its
+Figures marked as from the current build come from run M10, the Release 1.0 build
+of commit 09552c4 from a clean clone, which repeated the layouts and figures of
+run M9 (commit 5ced727, the same flow), and are taken from the report of its
 hand-off check (`Rebuilding the views`_) and from the manifest of its package. The
 check passed. In that build the clock trunks of both levels are laid by script
 (Crinoid-NNE plan, Clocking). The figures change with every rebuild of the
@@ -413,15 +414,16 @@ rails.
 The static IR-drop limit of 2.5% of the supply is split as 1.0% inside a slice,
 from its M6 pins to its rails, and 1.5% at the top, from the M9 straps to the
 slices' pins and the top's rails (Crinoid-NNE plan, Power grid). The shares are
-counted against the SS supply of 0.63 V. In run M9, sign-off measured the largest
+counted against the SS supply of 0.63 V. In run M10, sign-off measured the largest
 drop on ``VDD``, 3.91 mV in the slice (0.62%) and 6.74 mV at the top (1.07%).
 Sign-off states the same drops against the typical 0.70 V, as 0.56% and 0.96%.
-The two drops add, so the cluster uses the whole 2.5% from its M9 straps to
-any cell, and no share of it is left to the lane. The lane's own drop above M9
+The two drops add: the measured sum is 1.69% on ``VDD`` and 1.55% on ``VSS``
+(``make level-report``, run M10), but the two shares take the whole 2.5% from the
+cluster's M9 straps to any cell, so no share of the limit is left to the lane. The lane's own drop above M9
 comes on top and must be budgeted by the chip.
 
 With the testbench's workload at the typical corner, the top's sign-off run of
-run M9 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
+run M10 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
 SRAMs are counted at the specification's 2 or 3 mW each, so the power and the
 IR-drop figures are estimates.
 

@@ -2,15 +2,216 @@
 Release 1.0
 ===========
 
-Release 1.0 is the build of commit 5ced727 from a clean clone (run M9). Its flow
-is that of commit 0a84ace; 5ced727 adds only the DRC window count
-(``scripts/drc_windows.py``). It is the first build in which the clock trunks
-are laid by script at both levels, so the trunk report is clean, and in which
-both levels give SIGNOFF PASS with the release bars. Two earlier release runs are
-described below, because each decided something.
+Release 1.0 is commit 09552c4, built from a clean clone in run M10. Its flow is
+that of commit 0a84ace; the commits after it change only the DRC window count
+(``scripts/drc_windows.py``), documents, records and ``signoff/pending``, which
+is empty. Run M10 repeats run M9, the first release run of this flow (a clean
+clone of 5ced727, described below), and gives the same layouts and figures. M10
+exists so that the release commit, with its empty pending list and its
+documents, is itself built from a clean clone with ``make signoff`` and
+``make handoff`` and judged with the release bars.
+
+Run M10
+=======
 
 Commands
-========
+--------
+
+In a fresh clone of 09552c4 under the same parent folder as the locked limits,
+with ``build/`` a link to an empty folder::
+
+    make signoff THREADS=8
+    make handoff THREADS=8
+    signoff run signoff/nne_slice.toml --release -j 4 --out build/signoff/nne_slice_release
+    signoff run signoff/nne_cluster.toml --release -j 4 --out build/signoff/nne_cluster_release
+    signoff run signoff/nne_slice.toml --record -j 3 --out build/signoff/nne_slice_record
+    signoff run signoff/nne_cluster.toml --record -j 4 --out build/signoff/nne_cluster_record
+    signoff run signoff/nne_slice.toml --only drc --seed N -j 3 --out build/signoff/drc_nne_slice_seedN
+    signoff run signoff/nne_cluster.toml --only drc --seed N -j 3 --out build/signoff/drc_nne_cluster_seedN
+
+The two release runs ran side by side once ``make handoff`` had ended, and the
+``--record`` runs after them. The DRC draws with other seeds ran beside these
+runs: seeds 10 to 15 of the slice and 12 to 15 of the top on M10's
+build, and, while M10 was building, seeds 6 to 9 of the slice and 6 to 11 of
+the top on M9's build, whose layouts M10 repeats (below).
+
+Results
+-------
+
+``make signoff`` took 107 minutes (14:28 to 16:15 UTC), of which the build and
+the hand-off package took 3,564 s. Its summary (``build/signoff_all/summary.txt``)::
+
+    PASS   build            3564 s
+    PASS   signoff_nne_slice 711 s, SIGNOFF PASS nne_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS   signoff_nne_cluster 1209 s, SIGNOFF PASS nne_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS   slice_floorplan  2 s
+    PASS   cluster_floorplan 2 s
+    PASS   slice_scan_shift 81 s
+    PASS   cluster_scan_shift 511 s
+    PASS   fourstate        1 s
+    PASS   slice_trunks     2 s
+    PASS   cluster_trunks   1 s
+    PASS   flat_timing      301 s
+    PASS   level_report     22 s
+
+``make handoff``, run on its own after ``make signoff``, found every view up to
+date, wrote the package again with a manifest naming commit 09552c4 and ended
+with HANDOFF CHECK PASS.
+
+The release runs, which apply the release bars::
+
+    signoff run signoff/nne_slice.toml --release     SIGNOFF PASS nne_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/nne_cluster.toml --release   SIGNOFF PASS nne_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``--record`` runs, on the same build, gave SIGNOFF PASS at both levels (28 and 29 checks passed, the
+record check not applicable while recording). They wrote
+``runs/signoff.csv`` again, and it came out byte for byte as committed from M9.
+Every sign-off run compared the locked limits (lock 2 of 2).
+
+Against run M9, M10 gave the same netlists (synthesized and final) and DEFs of
+both levels byte for byte, the same GDS geometry (KLayout's layout compare, both
+levels), the same SPEF but for the ``*DATE`` line, the same layout pictures byte
+for byte, the same level report, and the same value of every figure in both
+sign-off reports (only the RTL simulation's time differs). The figures are
+therefore those of M9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - nne_slice
+     - nne_cluster
+   * - setup slack, every mode and corner
+     - +15.7 ps
+     - +75.8 ps
+   * - hold slack, every mode and corner
+     - +5.5 ps
+     - +3.8 ps
+   * - timed endpoints
+     - 26,136
+     - 18,166
+   * - synthesized cells
+     - 25,962
+     - 10,750
+   * - cell area (placed cells)
+     - 3,994.1 um2
+     - 1,831.9 um2
+   * - die area
+     - 7,271.8 um2
+     - 37,003.5 um2
+   * - wire length
+     - 141,995 um
+     - 98,462 um
+   * - power, typical corner, bench activity (estimate: SRAMs at the specification's figure)
+     - 24.592 mW
+     - 109.97 mW
+   * - static IR drop, VDD and VSS, of 0.63 V (estimate, as power)
+     - 0.62% and 0.57%
+     - 1.07% and 0.98%
+   * - clock nets on their layers (trunk report)
+     - 54 trunk, 354 leaf, clean
+     - 36 trunk, 215 leaf, clean
+
+Flat timing (``make flat-timing``, both levels' final netlists and parasitics,
+one session per mode and corner) gave setup +15.6 ps (``func`` at SS) and hold
++3.0 ps (``func`` at FF), with no unconstrained endpoint or unclocked register in
+any mode or corner. The IR-drop sums are 1.69% on VDD and 1.55% on VSS, against
+2.5%.
+
+The hand-off check passed. Against run M6, the package's clock insertion delays
+moved by at most 4.0 ps (the latest ``core_clk`` register at FF, now 4.0 ps
+earlier; ``core_clk`` at SS spans 210.7 to 276.5 ps, against 208.1 to 278.8), and
+the weight chain's hold slack between two clusters fell from 102.0 to 98.4 ps at
+FF. Every shape of the cluster's LEF lies inside its outline. The integration
+notes now carry these figures.
+
+DRC windows, counted by ``scripts/drc_windows.py`` over every draw on the two
+builds, keyed by window content, so a window drawn in both builds counts once
+(``runs/reports/drc_windows.txt``)::
+
+    M9_nne_slice: drc pass, 0 markers, 36 windows, 36 not in an earlier run
+    M9_nne_slice_release: drc pass, 0 markers, 36 windows, 0 not in an earlier run
+    M9_nne_slice_release2: drc pass, 0 markers, 36 windows, 0 not in an earlier run
+    M9_drc_nne_slice_seed2: drc pass, 0 markers, 36 windows, 17 not in an earlier run
+    M9_drc_nne_slice_seed3: drc pass, 0 markers, 36 windows, 12 not in an earlier run
+    M9_drc_nne_slice_seed4: drc pass, 0 markers, 36 windows, 4 not in an earlier run
+    M9_drc_nne_slice_seed5: drc pass, 0 markers, 36 windows, 3 not in an earlier run
+    M9_drc_nne_slice_seed6: drc pass, 0 markers, 36 windows, 3 not in an earlier run
+    M9_drc_nne_slice_seed7: drc pass, 0 markers, 36 windows, 1 not in an earlier run
+    M9_drc_nne_slice_seed8: drc pass, 0 markers, 36 windows, 2 not in an earlier run
+    M9_drc_nne_slice_seed9: drc pass, 0 markers, 36 windows, 1 not in an earlier run
+    M10_nne_slice: drc pass, 0 markers, 36 windows, 0 not in an earlier run
+    M10_nne_slice_release: drc pass, 0 markers, 36 windows, 0 not in an earlier run
+    M10_drc_nne_slice_seed10: drc pass, 0 markers, 36 windows, 1 not in an earlier run
+    M10_drc_nne_slice_seed11: drc pass, 0 markers, 36 windows, 0 not in an earlier run
+    M10_drc_nne_slice_seed12: drc pass, 0 markers, 36 windows, 0 not in an earlier run
+    M10_drc_nne_slice_seed13: drc pass, 0 markers, 36 windows, 0 not in an earlier run
+    M10_drc_nne_slice_seed14: drc pass, 0 markers, 36 windows, 0 not in an earlier run
+    M10_drc_nne_slice_seed15: drc pass, 0 markers, 36 windows, 0 not in an earlier run
+    windows covered: 80 of 88
+    exit 0
+
+    M9_nne_cluster: drc pass, 0 markers, 77 windows, 77 not in an earlier run
+    M9_nne_cluster_release: drc pass, 0 markers, 77 windows, 0 not in an earlier run
+    M9_nne_cluster_release2: drc pass, 0 markers, 77 windows, 0 not in an earlier run
+    M9_drc_nne_cluster_seed2: drc pass, 0 markers, 77 windows, 35 not in an earlier run
+    M9_drc_nne_cluster_seed3: drc pass, 0 markers, 77 windows, 25 not in an earlier run
+    M9_drc_nne_cluster_seed4: drc pass, 0 markers, 77 windows, 25 not in an earlier run
+    M9_drc_nne_cluster_seed5: drc pass, 0 markers, 77 windows, 31 not in an earlier run
+    M9_drc_nne_cluster_seed6: drc pass, 0 markers, 77 windows, 20 not in an earlier run
+    M9_drc_nne_cluster_seed7: drc pass, 0 markers, 77 windows, 15 not in an earlier run
+    M9_drc_nne_cluster_seed8: drc pass, 0 markers, 77 windows, 15 not in an earlier run
+    M9_drc_nne_cluster_seed9: drc pass, 0 markers, 77 windows, 14 not in an earlier run
+    M9_drc_nne_cluster_seed10: drc pass, 0 markers, 77 windows, 14 not in an earlier run
+    M9_drc_nne_cluster_seed11: drc pass, 0 markers, 77 windows, 11 not in an earlier run
+    M10_nne_cluster: drc pass, 0 markers, 77 windows, 0 not in an earlier run
+    M10_nne_cluster_release: drc pass, 0 markers, 77 windows, 0 not in an earlier run
+    M10_drc_nne_cluster_seed12: drc pass, 0 markers, 77 windows, 9 not in an earlier run
+    M10_drc_nne_cluster_seed13: drc pass, 0 markers, 77 windows, 13 not in an earlier run
+    M10_drc_nne_cluster_seed14: drc pass, 0 markers, 77 windows, 9 not in an earlier run
+    M10_drc_nne_cluster_seed15: drc pass, 0 markers, 77 windows, 7 not in an earlier run
+    windows covered: 320 of 384
+    exit 0
+
+No run found a judged marker. The markers of the rule classes that stock blocks
+also break are not judged by sign-off and were not counted here.
+
+What failed or was not run
+--------------------------
+
+Nothing in run M10 failed. What it leaves open:
+
+- Sign-off's DRC ran on 80 of the slice's 88 windows and 320 of the top's 384
+  over both builds; the other 8 and 64 windows were not checked by it. The draw
+  is not uniform: the slice's last six seeds added one new window between them,
+  and the top's last four 38.
+- Hold margins are small at the fast corner: +3.8 ps at the top and +3.0 ps
+  flat, with the 8 ps hold uncertainty already counted.
+- Paths through the SRAMs, the power and the IR drop rest on the SRAMs'
+  typical-only views and the specification's memory power, and are estimates.
+- One slice mutant survives in both sign-off runs: the first layer's compare of
+  the shift with 15, its lowest bit stuck at 1, so that a shift of 14 also
+  selects the shift by 15. A first-layer sum lies between -10,976 and +11,263 by
+  the specification's arithmetic, so both shifts give the same value and no test
+  can tell the mutant apart. Sign-off counts it as surviving, not as proved
+  equivalent.
+- CI (``bash .ci/run``) is run on a fresh clone of the commit that carries this
+  record, with an empty HOME, after it is committed; the README gives its
+  result.
+
+Earlier release runs
+====================
+
+Run M9, commit 5ced727, the first build of this flow
+----------------------------------------------------------
+
+Run M9 was the first release run of the flow with laid trunks. ``make handoff``
+ran in it only as the first step of ``make signoff``, and the release runs saw
+``signoff/pending`` of 5ced727, which still held the trunk report's row; both
+gaps are why M10 was run.
+
+Commands
+^^^^^^^^
 
 In a fresh clone of 5ced727 under the same parent folder as the locked limits,
 with ``build/`` a link to an empty folder::
@@ -38,7 +239,7 @@ the sign-off runs of ``make signoff``, and the DRC draws with other seeds and th
 ``runs/signoff.csv`` come from the two runs of their own.
 
 Results
-=======
+^^^^^^^
 
 ``make signoff`` took 105 minutes (10:35 to 12:20 UTC), of which the build and
 the hand-off package took 3,444 s. Its summary (``build/signoff_all/summary.txt``)::
@@ -149,8 +350,8 @@ No run found a judged marker. The markers of the rule classes that stock blocks
 also break are not judged by sign-off and were not counted here.
 
 
-What failed or was not run
-==========================
+What it left open
+^^^^^^^^^^^^^^^^^
 
 Nothing in run M9 failed. What it leaves open:
 
@@ -168,8 +369,6 @@ Nothing in run M9 failed. What it leaves open:
   11 passed, 0 failed, and again on commit 7c0e860, which carries this record:
   11 passed, 0 failed.
 
-Earlier release runs
-====================
 
 Run M7, commit 5c9c862, with the router's trunks
 -------------------------------------------------

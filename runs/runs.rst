@@ -228,12 +228,23 @@ tree and routing exist, so those columns read "not run".
    * - M9
      - 5ced727
      - both
-     - Release 1.0 from a clean clone, laid trunks with the strap and outline clearances: ``make signoff`` SIGNOFF PASS at both levels and every own check passing (trunk report clean at both levels), ``make handoff`` HANDOFF CHECK PASS, ``signoff run --release`` SIGNOFF PASS at both levels, DRC with seeds 2 to 5 at both levels
+     - first release run of Release 1.0's flow from a clean clone (repeated by M10 on the release commit), laid trunks with the strap and outline clearances: ``make signoff`` SIGNOFF PASS at both levels and every own check passing (trunk report clean at both levels), ``make handoff`` HANDOFF CHECK PASS, ``signoff run --release`` SIGNOFF PASS at both levels, DRC with seeds 2 to 5 at both levels
      - +15.6 (flat), +15.7 (slice), +75.8 (top)
      - 0
      - +3.0 (flat), +5.5 (slice), +3.8 (top)
      - 0
      - 0; drc windows 72 of 88 (slice) and 193 of 384 (top), 0 judged markers
+     - as M6
+     - `Release 1.0`_
+   * - M10
+     - 09552c4
+     - both
+     - Release 1.0 from a clean clone of the release commit (pending list empty): ``make signoff`` repeats M9 (netlists, DEFs and pictures byte for byte, GDS geometry and every sign-off figure equal), SIGNOFF PASS at both levels, every own check passing; ``make handoff`` on its own HANDOFF CHECK PASS; ``signoff run --release`` SIGNOFF PASS at both levels; DRC with further seeds on the layouts of M9 and M10
+     - +15.6 (flat), +15.7 (slice), +75.8 (top)
+     - 0
+     - +3.0 (flat), +5.5 (slice), +3.8 (top)
+     - 0
+     - 0; drc windows 80 of 88 (slice) and 320 of 384 (top) over both builds, 0 judged markers
      - as M6
      - `Release 1.0`_
 
@@ -247,7 +258,7 @@ tree and routing exist, so those columns read "not run".
 .. _make signoff M6: 2026-12-21-make-signoff-m6.rst
 .. _Release 1.0: 2026-12-21-release-1.0.rst
 
-Report excerpts and layout pictures of run M9 (Release 1.0) are in
+Report excerpts and layout pictures of run M10 (Release 1.0, the same pictures as M9) are in
 ``runs/reports/`` and ``runs/img/`` (placement, clock tree and routing of each
 level); excerpts of earlier runs stand in the history. The trunk report's cause
 and the first two attempts at a fix are in `Clock trunks`_, the third and fourth

@@ -18,20 +18,24 @@ soft outputs at its east mouth.
 
 ## Status
 
-Release 1.0 is the build of commit 5ced727 from a clean clone (run M9,
-`runs/2026-12-21-release-1.0.rst`). `make signoff THREADS=8` rebuilt both levels to
+Release 1.0 is commit 09552c4, built from a clean clone in run M10
+(`runs/2026-12-21-release-1.0.rst`). `make signoff THREADS=8` rebuilt both levels to
 GDS and the hand-off package (HANDOFF CHECK PASS) and gave SIGNOFF PASS at both
 levels, `signoff run signoff/nne_slice.toml` (29 checks passed) and
 `signoff run signoff/nne_cluster.toml` (30 passed), with the locked limits
-compared. `signoff run --release`, which applies the release bars, gave SIGNOFF
-PASS at both levels on the same build. Every own check of `make signoff` passed:
-the floorplan targets, the scan shift of every chain, the four-state run, the
-trunk report of both levels, flat timing and the level report. Sign-off's DRC was
-run again with seeds 2 to 5 at both levels (figures below). Every figure below
-comes from run M9 unless its row names another run. The commits after 5ced727
-change only documents, records, `signoff/pending` and an error message of
-`scripts/drc_windows.py`. CI (`bash .ci/run`, the test command) passed on a
-fresh clone of commit 7c0e860 with an empty HOME: 11 passed, 0 failed.
+compared. `make handoff`, run on its own after it, rebuilt nothing, wrote the
+package again and passed its check. `signoff run --release`, which applies the
+release bars, gave SIGNOFF PASS at both levels on the same build. Every own check
+of `make signoff` passed: the floorplan targets, the scan shift of every chain, the
+four-state run, the trunk report of both levels, flat timing and the level report.
+
+Run M10 repeats run M9, a clean clone of commit 5ced727 with the same flow:
+netlists and DEFs byte for byte, GDS geometry equal, SPEF equal but for the date
+line, the layout pictures byte for byte, and every sign-off figure equal. Sign-off's
+DRC was run again with other seeds on the layouts of both runs, and their windows
+are counted together (figures below). Every figure below comes from run M10
+unless its row names another run. The commits after 09552c4 change only
+documents and records.
 
 The design is signed off by the specification's rule: both levels give SIGNOFF
 PASS, with the release bars too, every own check passes, and `signoff/pending`
@@ -39,8 +43,8 @@ is empty. This is the first build in which the clock trunks are laid by script
 at both levels (`runs/2026-12-21-trunks-laid.rst`), so the trunk report, which
 failed in runs M6 and M7 with the router's trunks, is clean.
 
-To rebuild the release, run `make signoff THREADS=8` in a clean clone (105
-minutes on 15 cores in run M9): it builds both levels to GDS, writes the hand-off
+To rebuild the release, run `make signoff THREADS=8` in a clean clone (107
+minutes on 15 cores in run M10): it builds both levels to GDS, writes the hand-off
 package to `build/handoff/` with its check, and runs both sign-off runs and every
 own check. `make handoff` alone builds the package and checks it. The `Use`
 table below lists the other targets.
@@ -52,30 +56,30 @@ are estimates.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
-| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload`, sign-off of both levels, M9 |
-| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M9 |
-| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps | slice sign-off, M9 |
-| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps | slice sign-off, M9 |
-| top setup, every mode and corner | +75.8 ps | top sign-off, M9 |
-| top hold, every mode and corner | +3.8 ps | top sign-off, M9 |
-| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +3.0 ps; no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M9 |
-| max transition 80 ps data, 50 ps clock | met at both levels | sign-off of both levels, M9 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M9 |
-| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); DRC windows drawn with the default draw and seeds 2 to 5: 72 of the slice's 88 windows and 193 of the top's 384, no judged marker | sign-off of both levels and `--only drc --seed N`, M9 |
-| outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M9 |
-| placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +79.4 ps | placement reports of both levels, M9 |
-| about 24,000 cells per slice | 25,962 (HIDDEN1 = 3); the plan gives the reason | slice sign-off, M9 |
-| about 14,000 cells in the top | 10,750; the plan gives the reason | top sign-off, M9 |
-| utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M9 |
-| top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M9 |
-| SLVT at most 32% of each level's cells | slice 0.1%, top 0.1% | `make level-report`, M9 |
-| aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M9 |
-| scan chains at most 1,000 flops | slice 792 max, top 561 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M9 |
-| no unknown control output after reset | passes | `make fourstate`, M9 |
-| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | CI and sign-off, M9 |
-| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | CI and sign-off, M9 |
-| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice, 36 and 215 at the top, every trunk laid by script | `make slice-trunks`, `make cluster-trunks`, M9 |
-| hand-off package reads back cleanly | one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M9 |
+| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload`, sign-off of both levels, M10 |
+| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M10 |
+| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps | slice sign-off, M10 |
+| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps | slice sign-off, M10 |
+| top setup, every mode and corner | +75.8 ps | top sign-off, M10 |
+| top hold, every mode and corner | +3.8 ps | top sign-off, M10 |
+| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +3.0 ps; no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M10 |
+| max transition 80 ps data, 50 ps clock | met at both levels | sign-off of both levels, M10 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M10 |
+| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); DRC windows drawn with the default draw and seeds 2 to 15 on the layouts of M9 and M10 (the same): 80 of the slice's 88 windows and 320 of the top's 384, no judged marker | sign-off of both levels and `--only drc --seed N`, M9 and M10 |
+| outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M10 |
+| placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +79.4 ps | placement reports of both levels, M10 |
+| about 24,000 cells per slice | 25,962 (HIDDEN1 = 3); the plan gives the reason | slice sign-off, M10 |
+| about 14,000 cells in the top | 10,750; the plan gives the reason | top sign-off, M10 |
+| utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M10 |
+| top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M10 |
+| SLVT at most 32% of each level's cells | slice 0.1%, top 0.1% | `make level-report`, M10 |
+| aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M10 |
+| scan chains at most 1,000 flops | slice 792 max, top 561 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M10 |
+| no unknown control output after reset | passes | `make fourstate`, M10 |
+| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | CI and sign-off, M10 |
+| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | CI and sign-off, M10 |
+| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice, 36 and 215 at the top, every trunk laid by script | `make slice-trunks`, `make cluster-trunks`, M10 |
+| hand-off package reads back cleanly | one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M10 |
 
 ## Power feed
 
@@ -125,10 +129,15 @@ Open, and weaknesses that stand without failing a check:
   figures take their power from the specification. The integration notes say
   what this leaves for the lane's top to merge or re-time.
 - Sign-off's DRC runs on a sample of windows. With the default draw and seeds 2
-  to 5 it covered 72 of the slice's 88 windows and 193 of the top's 384 (run
-  M9); the other windows were not checked by it.
-- One slice mutant survives (a shift-15 compare), which no legal first-layer sum
-  can reach, by the arithmetic of the specification.
+  to 15 on the layouts of runs M9 and M10, which are the same, it covered 80 of
+  the slice's 88 windows and 320 of the top's 384, with no judged marker; the
+  other 8 and 64 windows were not checked by it.
+- One slice mutant survives: the first layer's compare of the shift with 15,
+  its lowest bit stuck at 1, so that a shift of 14 also selects the shift by 15.
+  By the specification's arithmetic a first-layer sum lies between -10,976 and
+  +11,263 (nine products of 6-bit values and a 12-bit bias), so shifts by 14 and
+  by 15 give the same value and no test can tell the mutant apart; sign-off
+  reports it as surviving, not as proved equivalent.
 - Hold margins are small at the fast corner: +3.8 ps at the top's sign-off and
   +3.0 ps in flat timing (`func` at FF), against 8 ps of hold uncertainty that
   both already include.
