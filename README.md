@@ -35,7 +35,9 @@ line, the layout pictures byte for byte, and every sign-off figure equal. Sign-o
 DRC was run again with other seeds on the layouts of both runs, and their windows
 are counted together (figures below). Every figure below comes from run M10
 unless its row names another run. The commits after 09552c4 change only
-documents and records.
+documents and records. CI (`bash .ci/run`, the test command) passed on a fresh
+clone of commit 987a765, which carries these figures, with an empty HOME: 11
+passed, 0 failed.
 
 The design is signed off by the specification's rule: both levels give SIGNOFF
 PASS, with the release bars too, every own check passes, and `signoff/pending`
