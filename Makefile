@@ -3,59 +3,71 @@ FLOW_HOME ?= /opt/orfs/flow
 export THREADS FLOW_HOME
 export QT_QPA_PLATFORM = offscreen
 
+# the released grade builds in build/, any other grade in a folder of its own
+GRADE ?= g1063
+ifeq ($(GRADE),g1063)
+BUILD := build
+else
+BUILD := build/$(GRADE)
+endif
+grade_flow := $(wildcard grades/$(GRADE)/flow.tcl)
+rtl_patch := $(wildcard grades/$(GRADE)/rtl.patch)
+RTL := $(if $(rtl_patch),$(BUILD)/rtl,rtl)
+export GRADE BUILD RTL
+
 # a stage is redone when the content of its inputs or its upstream stamp changes
 digest = $(shell (echo '$(2)'; cat $(1) 2>/dev/null) | sha1sum | cut -c1-12)
 
 rtl_slice := rtl/common/nne_pkg.sv $(filter-out rtl/common/nne_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/slice/*.sv)
 rtl_cluster := $(rtl_slice) $(wildcard rtl/top/*.sv)
-common := flow/session.tcl flow/long_life.tcl
+common := flow/session.tcl flow/long_life.tcl constraints/grade.tcl $(grade_flow)
 
 # the views' constraints serve the hand-off views only
 slice_sdc := $(filter-out constraints/nne_slice/views.sdc,$(wildcard constraints/nne_slice/*.sdc))
 
-slice_synth := build/nne_slice/stamps/synth-$(call digest,$(rtl_slice) flow/synth.tcl flow/long_life.tcl)
-slice_floorplan := build/nne_slice/stamps/floorplan-$(call digest,$(common) flow/floorplan.tcl $(slice_sdc),$(slice_synth))
-slice_scan := build/nne_slice/stamps/scan-$(call digest,$(common) flow/scan.tcl,$(slice_floorplan))
-slice_pdn := build/nne_slice/stamps/pdn-$(call digest,$(common) flow/pdn.tcl,$(slice_scan))
-slice_place := build/nne_slice/stamps/place-$(call digest,$(common) flow/place.tcl flow/scan_stitch.tcl $(slice_sdc),$(slice_pdn))
-slice_abstract := build/nne_slice/stamps/abstract-$(call digest,$(common) flow/abstract.tcl,$(slice_place))
-slice_cts := build/nne_slice/stamps/cts-$(call digest,$(common) flow/cts.tcl $(slice_sdc),$(slice_place))
-slice_trunk := build/nne_slice/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(slice_cts))
-slice_route := build/nne_slice/stamps/route-$(call digest,$(common) flow/route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(slice_sdc),$(slice_trunk))
-slice_eco := build/nne_slice/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(slice_sdc),$(slice_route))
-slice_finish := build/nne_slice/stamps/finish-$(call digest,$(common) flow/finish.tcl,$(slice_eco))
-slice_views := build/nne_slice/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_slice/views.sdc constraints/nne_slice/clocks.sdc,$(slice_finish))
+slice_synth := $(BUILD)/nne_slice/stamps/synth-$(call digest,$(rtl_slice) flow/synth.tcl flow/long_life.tcl constraints/grade.tcl $(rtl_patch))
+slice_floorplan := $(BUILD)/nne_slice/stamps/floorplan-$(call digest,$(common) flow/floorplan.tcl $(slice_sdc),$(slice_synth))
+slice_scan := $(BUILD)/nne_slice/stamps/scan-$(call digest,$(common) flow/scan.tcl,$(slice_floorplan))
+slice_pdn := $(BUILD)/nne_slice/stamps/pdn-$(call digest,$(common) flow/pdn.tcl,$(slice_scan))
+slice_place := $(BUILD)/nne_slice/stamps/place-$(call digest,$(common) flow/place.tcl flow/scan_stitch.tcl $(slice_sdc),$(slice_pdn))
+slice_abstract := $(BUILD)/nne_slice/stamps/abstract-$(call digest,$(common) flow/abstract.tcl,$(slice_place))
+slice_cts := $(BUILD)/nne_slice/stamps/cts-$(call digest,$(common) flow/cts.tcl $(slice_sdc),$(slice_place))
+slice_trunk := $(BUILD)/nne_slice/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(slice_cts))
+slice_route := $(BUILD)/nne_slice/stamps/route-$(call digest,$(common) flow/route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(slice_sdc),$(slice_trunk))
+slice_eco := $(BUILD)/nne_slice/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(slice_sdc),$(slice_route))
+slice_finish := $(BUILD)/nne_slice/stamps/finish-$(call digest,$(common) flow/finish.tcl,$(slice_eco))
+slice_views := $(BUILD)/nne_slice/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_slice/views.sdc constraints/nne_slice/clocks.sdc,$(slice_finish))
 
 cluster_sdc := $(filter-out constraints/nne_cluster/views.sdc,$(wildcard constraints/nne_cluster/*.sdc))
-cluster_synth := build/nne_cluster/stamps/synth-$(call digest,$(rtl_cluster) flow/synth.tcl flow/long_life.tcl)
-cluster_floorplan := build/nne_cluster/stamps/floorplan-$(call digest,$(common) flow/floorplan.tcl $(cluster_sdc),$(cluster_synth) $(slice_views))
-cluster_scan := build/nne_cluster/stamps/scan-$(call digest,$(common) flow/scan.tcl,$(cluster_floorplan))
-cluster_pdn := build/nne_cluster/stamps/pdn-$(call digest,$(common) flow/top_pdn.tcl,$(cluster_scan))
-cluster_place := build/nne_cluster/stamps/place-$(call digest,$(common) flow/place.tcl flow/scan_stitch.tcl $(cluster_sdc),$(cluster_pdn))
+cluster_synth := $(BUILD)/nne_cluster/stamps/synth-$(call digest,$(rtl_cluster) flow/synth.tcl flow/long_life.tcl constraints/grade.tcl $(rtl_patch))
+cluster_floorplan := $(BUILD)/nne_cluster/stamps/floorplan-$(call digest,$(common) flow/floorplan.tcl $(cluster_sdc),$(cluster_synth) $(slice_views))
+cluster_scan := $(BUILD)/nne_cluster/stamps/scan-$(call digest,$(common) flow/scan.tcl,$(cluster_floorplan))
+cluster_pdn := $(BUILD)/nne_cluster/stamps/pdn-$(call digest,$(common) flow/top_pdn.tcl,$(cluster_scan))
+cluster_place := $(BUILD)/nne_cluster/stamps/place-$(call digest,$(common) flow/place.tcl flow/scan_stitch.tcl $(cluster_sdc),$(cluster_pdn))
 
 # The top follows the slice's views and GDS through the slice's stamps, which
 # come before its floorplan. A digest of the generated files themselves would be taken
 # before a clean build makes them, and the next make would redo the top.
-cluster_cts := build/nne_cluster/stamps/cts-$(call digest,$(common) flow/top_cts.tcl $(cluster_sdc),$(cluster_place))
-cluster_trunk := build/nne_cluster/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(cluster_cts))
-cluster_route := build/nne_cluster/stamps/route-$(call digest,$(common) flow/top_route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(cluster_sdc),$(cluster_trunk))
-cluster_eco := build/nne_cluster/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(cluster_sdc),$(cluster_route))
-cluster_finish := build/nne_cluster/stamps/finish-$(call digest,$(common) flow/top_finish.tcl,$(cluster_eco))
-cluster_views := build/nne_cluster/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_cluster/views.sdc constraints/nne_cluster/clocks.sdc constraints/nne_cluster/crossings.sdc,$(cluster_finish))
+cluster_cts := $(BUILD)/nne_cluster/stamps/cts-$(call digest,$(common) flow/top_cts.tcl $(cluster_sdc),$(cluster_place))
+cluster_trunk := $(BUILD)/nne_cluster/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(cluster_cts))
+cluster_route := $(BUILD)/nne_cluster/stamps/route-$(call digest,$(common) flow/top_route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(cluster_sdc),$(cluster_trunk))
+cluster_eco := $(BUILD)/nne_cluster/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(cluster_sdc),$(cluster_route))
+cluster_finish := $(BUILD)/nne_cluster/stamps/finish-$(call digest,$(common) flow/top_finish.tcl,$(cluster_eco))
+cluster_views := $(BUILD)/nne_cluster/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_cluster/views.sdc constraints/nne_cluster/clocks.sdc constraints/nne_cluster/crossings.sdc,$(cluster_finish))
 
 # each mode's constraints written out flat for the hand-off
-slice_modes := build/nne_slice/stamps/modes-$(call digest,$(common) flow/mode_sdc.tcl $(slice_sdc),$(slice_finish))
-cluster_modes := build/nne_cluster/stamps/modes-$(call digest,$(common) flow/mode_sdc.tcl $(cluster_sdc),$(cluster_finish))
+slice_modes := $(BUILD)/nne_slice/stamps/modes-$(call digest,$(common) flow/mode_sdc.tcl $(slice_sdc),$(slice_finish))
+cluster_modes := $(BUILD)/nne_cluster/stamps/modes-$(call digest,$(common) flow/mode_sdc.tcl $(cluster_sdc),$(cluster_finish))
 
 # one stage of a level, with its log and runtime beside the databases
 define run
-	@mkdir -p build/$(1)/stamps build/$(1)/logs
-	@rm -f build/$(1)/stamps/$(2)-*
+	@mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/logs
+	@rm -f $(BUILD)/$(1)/stamps/$(2)-*
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); \
-	export DESIGN=$(1) OUT=build/$(1); \
-	{ $(3); } > build/$(1)/logs/$(2).log 2>&1 || { tail -n 20 build/$(1)/logs/$(2).log; exit 1; }; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/runtimes.txt
+	export DESIGN=$(1) OUT=$(BUILD)/$(1); \
+	{ $(3); } > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtimes.txt
 	@touch $@
 endef
 
@@ -100,7 +112,7 @@ cluster-finish: $(cluster_finish)
 cluster-views: $(cluster_views)
 
 $(slice_synth):
-	$(call run,nne_slice,synth,yosys -c flow/synth.tcl)
+	$(call run,nne_slice,synth,$(if $(rtl_patch),rm -rf $(BUILD)/rtl && cp -r rtl $(BUILD)/rtl && patch -s -d $(BUILD)/rtl -p1 < $(rtl_patch) && )yosys -c flow/synth.tcl)
 $(slice_floorplan): | $(slice_synth)
 	$(call run,nne_slice,floorplan,$(openroad) flow/floorplan.tcl)
 $(slice_scan): | $(slice_floorplan)
@@ -118,14 +130,14 @@ $(slice_trunk): | $(slice_cts)
 $(slice_route): | $(slice_trunk)
 	$(call run,nne_slice,route,$(openroad) flow/route.tcl)
 $(slice_eco): | $(slice_route)
-	$(call run,nne_slice,eco,rm -f build/nne_slice/eco_destroyed.txt; attempt=1; until $(openroad) flow/eco.tcl; do status=$$?; [ $$status -eq 3 ] && [ $$attempt -lt 6 ] || exit 1; attempt=$$((attempt + 1)); done)
+	$(call run,nne_slice,eco,rm -f $(BUILD)/nne_slice/eco_destroyed.txt; attempt=1; until $(openroad) flow/eco.tcl; do status=$$?; [ $$status -eq 3 ] && [ $$attempt -lt 6 ] || exit 1; attempt=$$((attempt + 1)); done)
 $(slice_finish): | $(slice_eco)
 	$(call run,nne_slice,finish,$(openroad) flow/finish.tcl)
 $(slice_views): | $(slice_finish)
 	$(call run,nne_slice,views,for view in LEF SS TT FF; do VIEW=$$view $(openroad) flow/views.tcl || exit 1; done)
 
 $(cluster_synth):
-	$(call run,nne_cluster,synth,yosys -c flow/synth.tcl)
+	$(call run,nne_cluster,synth,$(if $(rtl_patch),rm -rf $(BUILD)/rtl && cp -r rtl $(BUILD)/rtl && patch -s -d $(BUILD)/rtl -p1 < $(rtl_patch) && )yosys -c flow/synth.tcl)
 $(cluster_floorplan): | $(cluster_synth) $(slice_views)
 	$(call run,nne_cluster,floorplan,$(openroad) flow/floorplan.tcl)
 $(cluster_scan): | $(cluster_floorplan)
@@ -141,7 +153,7 @@ $(cluster_trunk): | $(cluster_cts)
 $(cluster_route): | $(cluster_trunk)
 	$(call run,nne_cluster,route,$(openroad) flow/top_route.tcl)
 $(cluster_eco): | $(cluster_route)
-	$(call run,nne_cluster,eco,rm -f build/nne_cluster/eco_destroyed.txt; attempt=1; until $(openroad) flow/eco.tcl; do status=$$?; [ $$status -eq 3 ] && [ $$attempt -lt 6 ] || exit 1; attempt=$$((attempt + 1)); done)
+	$(call run,nne_cluster,eco,rm -f $(BUILD)/nne_cluster/eco_destroyed.txt; attempt=1; until $(openroad) flow/eco.tcl; do status=$$?; [ $$status -eq 3 ] && [ $$attempt -lt 6 ] || exit 1; attempt=$$((attempt + 1)); done)
 $(cluster_finish): | $(cluster_eco)
 	$(call run,nne_cluster,finish,$(openroad) flow/top_finish.tcl)
 $(cluster_views): | $(cluster_finish)
@@ -161,17 +173,17 @@ signoff:
 	bash scripts/signoff_all.sh
 
 slice-check: $(slice_place)
-	DESIGN=nne_slice DATABASE=build/nne_slice/5_place.odb $(openroad) scripts/check_floorplan.tcl
+	DESIGN=nne_slice DATABASE=$(BUILD)/nne_slice/5_place.odb $(openroad) scripts/check_floorplan.tcl
 
 cluster-check: $(cluster_place)
-	DESIGN=nne_cluster DATABASE=build/nne_cluster/5_place.odb $(openroad) scripts/check_floorplan.tcl
+	DESIGN=nne_cluster DATABASE=$(BUILD)/nne_cluster/5_place.odb $(openroad) scripts/check_floorplan.tcl
 
 # clock trunks and leaves on their layers in the routed slice
 slice-trunks: $(slice_eco)
-	DESIGN=nne_slice DATABASE=build/nne_slice/7_eco.odb $(openroad) scripts/check_trunks.tcl
+	DESIGN=nne_slice DATABASE=$(BUILD)/nne_slice/7_eco.odb $(openroad) scripts/check_trunks.tcl
 
 cluster-trunks: $(cluster_eco)
-	DESIGN=nne_cluster DATABASE=build/nne_cluster/7_eco.odb $(openroad) scripts/check_trunks.tcl
+	DESIGN=nne_cluster DATABASE=$(BUILD)/nne_cluster/7_eco.odb $(openroad) scripts/check_trunks.tcl
 
 # the whole cluster timed flat from both levels' final netlists and parasitics, a session per mode and corner
 flat-timing: $(slice_views) $(cluster_eco)
@@ -183,10 +195,10 @@ level-report: $(slice_finish) $(cluster_finish)
 
 # unconstrained endpoints, constraints that match nothing, illegal macros, open supplies
 slice-place-checks: $(slice_place)
-	DESIGN=nne_slice OUT=build/nne_slice DATABASE=build/nne_slice/5_place.odb $(openroad) scripts/check_placed.tcl
+	DESIGN=nne_slice OUT=$(BUILD)/nne_slice DATABASE=$(BUILD)/nne_slice/5_place.odb $(openroad) scripts/check_placed.tcl
 
 cluster-place-checks: $(cluster_place)
-	DESIGN=nne_cluster OUT=build/nne_cluster DATABASE=build/nne_cluster/5_place.odb $(openroad) scripts/check_placed.tcl
+	DESIGN=nne_cluster OUT=$(BUILD)/nne_cluster DATABASE=$(BUILD)/nne_cluster/5_place.odb $(openroad) scripts/check_placed.tcl
 
 # the test command of every landing
 ci:
@@ -203,7 +215,7 @@ cluster-scan-sim: $(cluster_place) $(slice_place)
 	python3 scripts/scan_shift.py nne_cluster
 
 # the cluster RTL in Icarus from an all-X start, no unknown control output after reset
-FOURSTATE_RTL ?= rtl
+FOURSTATE_RTL ?= $(RTL)
 fourstate:
 	bash scripts/fourstate.sh $(FOURSTATE_RTL)
 

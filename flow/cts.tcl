@@ -108,15 +108,18 @@ report_worst_slack -min -digits 1 >> $reports/cts_before_repair.txt
 report_tns -digits 1 >> $reports/cts_before_repair.txt
 
 # SLVT comes in only through repair
+set setup_margin 5
+set hold_margin 12
+grade_step cts
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 
 # hold buffers may slow setup paths, so setup is looked at once more
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 detailed_placement
 check_placement -verbose
 

@@ -13,7 +13,7 @@ foreach corner $corners {
         read_liberty -corner $corner $file
     }
     if {$design eq "nne_cluster"} {
-        read_liberty -corner $corner build/nne_slice/abstract/nne_slice_$corner.lib
+        read_liberty -corner $corner $build_root/nne_slice/abstract/nne_slice_$corner.lib
     }
 }
 read_db $out/7_route.odb
@@ -115,6 +115,7 @@ if {[llength $lifted]} {
     puts $channel "detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
     close $channel
 }
+grade_step eco
 write_db $out/7_eco.odb
 
 # timing on the extracted wires of the final route

@@ -153,6 +153,7 @@ if {$design eq "nne_slice"} {
     set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
     set die_width [expr {$core_width + 2 * $margin}]
     set die_height [expr {$core_height + 2 * $margin}]
+    grade_step slice_outline
 
     initialize_floorplan -site asap7sc7p5t \
         -die_area [list 0 0 $die_width $die_height] \

@@ -7,12 +7,15 @@ set_flow_dont_use
 set_routing_layers -signal M2-$::max_signal_layer -clock M2-$::max_signal_layer
 set_wire_rc -clock -layer [lindex $::clock_trunk_layers 0]
 
-global_placement -timing_driven -density 0.62
+set place_options {-timing_driven -density 0.62}
+grade_step place
+global_placement {*}$place_options
 source flow/scan_stitch.tcl
 
 buffer_ports
 estimate_parasitics -placement
 repair_design
+grade_step placed
 detailed_placement
 check_placement -verbose
 

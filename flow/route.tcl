@@ -52,11 +52,14 @@ report_stage "global route"
 # because the extracted routes of R2 gave up to 86 ps where the global-route
 # estimate had stayed within the 80 ps limit
 set period [get_property [get_clocks core_clk] period]
+set setup_margin 5
+set hold_margin 8
+grade_step route
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
-    repair_timing -setup -setup_margin 5 -verbose
-    repair_timing -hold -hold_margin 8 -verbose
+    repair_timing -setup -setup_margin $setup_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
     repair_design -slew_margin 15 -cap_margin 10
 }
 detailed_placement

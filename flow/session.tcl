@@ -3,6 +3,20 @@ set out $::env(OUT)
 set kit $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 
+# each speed grade builds in a folder of its own, the slice beside the top
+set build_root [file dirname $out]
+source constraints/grade.tcl
+if {[file exists grades/$speed_grade/flow.tcl]} {
+    source grades/$speed_grade/flow.tcl
+}
+
+# a grade's own step, where its settings define one
+proc grade_step {name} {
+    if {[llength [info commands ::grade_$name]]} {
+        uplevel #0 ::grade_$name
+    }
+}
+
 proc read_libraries {corner vts} {
     global kit design
     foreach vt $vts {
@@ -14,7 +28,7 @@ proc read_libraries {corner vts} {
         read_liberty $file
     }
     if {$design eq "nne_cluster"} {
-        read_liberty build/nne_slice/abstract/nne_slice_$corner.lib
+        read_liberty $::build_root/nne_slice/abstract/nne_slice_$corner.lib
     }
 }
 
@@ -28,7 +42,7 @@ proc read_layouts {} {
         read_lef $file
     }
     if {$design eq "nne_cluster"} {
-        read_lef build/nne_slice/abstract/nne_slice.lef
+        read_lef $::build_root/nne_slice/abstract/nne_slice.lef
     }
 }
 

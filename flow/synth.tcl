@@ -14,21 +14,23 @@ set seq_lib [glob $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
 lappend liberty_files $seq_lib
 set macro_libs [glob $lib_dir/fakeram*.lib]
 source flow/long_life.tcl
+source constraints/grade.tcl
 
 foreach file [concat $liberty_files $macro_libs] {
     read_liberty -overwrite -setattr liberty_cell -lib $file
 }
 
-# sources
-set sources [list rtl/common/nne_pkg.sv]
-foreach file [lsort [glob rtl/common/*.sv rtl/slice/*.sv]] {
+# sources, from a grade's own copy where it has one
+set rtl [expr {[info exists ::env(RTL)] ? $::env(RTL) : "rtl"}]
+set sources [list $rtl/common/nne_pkg.sv]
+foreach file [lsort [glob $rtl/common/*.sv $rtl/slice/*.sv]] {
     if {$file ni $sources} {
         lappend sources $file
     }
 }
 set slang_args [list -D SYNTHESIS --ignore-assertions --top $design]
 if {$design eq "nne_cluster"} {
-    lappend sources {*}[lsort [glob rtl/top/*.sv]]
+    lappend sources {*}[lsort [glob $rtl/top/*.sv]]
     lappend slang_args --blackboxed-module nne_slice
 }
 read_slang {*}$slang_args {*}$sources
@@ -75,7 +77,7 @@ dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 
 # logic mapping against the derated cycle
-set target_ps [expr {int((941 - 28) / $::late_cell_derate)}]
+set target_ps [expr {int(($grade_period - 28) / $::late_cell_derate)}]
 set constraints $out/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"

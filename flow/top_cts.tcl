@@ -12,7 +12,7 @@ foreach corner $corners {
     foreach file [lsort [glob $kit/lib/NLDM/fakeram*.lib]] {
         read_liberty -corner $corner $file
     }
-    read_liberty -corner $corner build/nne_slice/abstract/nne_slice_$corner.lib
+    read_liberty -corner $corner $build_root/nne_slice/abstract/nne_slice_$corner.lib
 }
 read_db $out/5_place.odb
 read_constraints
@@ -158,15 +158,18 @@ foreach name [tree_sinks [[$block findBTerm hclk] getNet]] {
 puts "top_cts: hclk sinks by module: $modules"
 
 # SLVT comes in only through repair
+set setup_margin 5
+set hold_margin 12
+grade_step cts
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 
 # hold buffers may slow setup paths, so setup is looked at once more
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 detailed_placement
 check_placement -verbose
 

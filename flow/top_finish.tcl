@@ -16,8 +16,8 @@ write_def $out/8_final.def
 write_verilog $out/8_final.v
 
 # GDS from the DEF, with the cells of both flavours and the routed slice merged in
-set slice_lef build/nne_slice/abstract/nne_slice.lef
-set slice_gds build/nne_slice/8_final.gds
+set slice_lef $build_root/nne_slice/abstract/nne_slice.lef
+set slice_gds $build_root/nne_slice/8_final.gds
 if {![file exists $slice_gds]} {
     error "top_finish: no slice GDS at $slice_gds"
 }

@@ -11,7 +11,7 @@ foreach corner $corners {
     foreach file [lsort [glob $kit/lib/NLDM/fakeram*.lib]] {
         read_liberty -corner $corner $file
     }
-    read_liberty -corner $corner build/nne_slice/abstract/nne_slice_$corner.lib
+    read_liberty -corner $corner $build_root/nne_slice/abstract/nne_slice_$corner.lib
 }
 read_db $out/6_trunk.odb
 set ::clock_tree_built 1
@@ -57,12 +57,15 @@ report_stage "global route"
 # timing repair, since hold buffers on long wires left data pins over the
 # limit in the slice.
 set period [get_property [get_clocks core_clk] period]
+set setup_margin 5
+set hold_margin 8
+grade_step route
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0
         || [sta::max_slew_violation_count] > 0} {
     global_route -start_incremental
     repair_design -slew_margin 15
-    repair_timing -setup -setup_margin 5 -verbose
-    repair_timing -hold -hold_margin 8 -verbose
+    repair_timing -setup -setup_margin $setup_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
     repair_design -slew_margin 15
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

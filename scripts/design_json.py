@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes designs/nne_cluster.json and designs/nne_slice.json from the RTL tree.
+"""Writes the design files of both levels and both speed grades from the RTL tree.
 
 The file lists follow rtl/ (package first, one module per file), so the two
 descriptions cannot drift from the sources. Run from the project root.
@@ -11,6 +11,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 PACKAGE = "rtl/common/nne_pkg.sv"
+GRADES = {"g1063": 0.941, "g1134": 0.881}
 RUNS = ["workload", "ahb", "update", "update_full", "leader", "follower",
         "swap", "core_reset", "hreset", "gate", "auto"]
 
@@ -68,7 +69,14 @@ def main():
         "goal": {"figure": None, "claimed": None},
         "lineage": {"kind": "own", "documents": []},
     }
-    for name, data in (("nne_cluster", cluster), ("nne_slice", slice_)):
+    designs = {}
+    for grade, period in GRADES.items():
+        suffix = "" if grade == "g1063" else f"_{grade}"
+        for name, data in (("nne_cluster", cluster), ("nne_slice", slice_)):
+            data = json.loads(json.dumps(data))
+            data["clocks"][0].update(period_ns=period, target_ns=period)
+            designs[f"{name}{suffix}"] = data
+    for name, data in designs.items():
         path = ROOT / "designs" / f"{name}.json"
         text = json.dumps(data, indent=2) + "\n"
         if "--check" in sys.argv:

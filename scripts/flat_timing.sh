@@ -3,14 +3,15 @@ set -u
 cd "$(dirname "$0")/.."
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/nne_cluster/8_final.v}
-export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/nne_cluster/7_eco.spef}
-export FLAT_SLICE_NETLIST=${FLAT_SLICE_NETLIST:-build/nne_slice/8_final.v}
-FLAT_SLICE_SPEF_SS=${FLAT_SLICE_SPEF_SS:-build/nne_slice/abstract/nne_slice_SS.spef}
-FLAT_SLICE_SPEF_FF=${FLAT_SLICE_SPEF_FF:-build/nne_slice/abstract/nne_slice_FF.spef}
+build=${BUILD:-build}
+export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$build/nne_cluster/8_final.v}
+export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$build/nne_cluster/7_eco.spef}
+export FLAT_SLICE_NETLIST=${FLAT_SLICE_NETLIST:-$build/nne_slice/8_final.v}
+FLAT_SLICE_SPEF_SS=${FLAT_SLICE_SPEF_SS:-$build/nne_slice/abstract/nne_slice_SS.spef}
+FLAT_SLICE_SPEF_FF=${FLAT_SLICE_SPEF_FF:-$build/nne_slice/abstract/nne_slice_FF.spef}
 export FLAT_SDC_DIR=${FLAT_SDC_DIR:-constraints/nne_cluster}
 export FLAT_THREADS=${FLAT_THREADS:-2}
-out=${FLAT_OUT:-build/flat}
+out=${FLAT_OUT:-$build/flat}
 modes=${FLAT_MODES:-func func_fresh shift shift_fresh}
 corners=${FLAT_CORNERS:-SS FF}
 jobs=${FLAT_JOBS:-4}

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 rtl=${1:-rtl}
-out=${2:-build/ownchecks/fourstate}
+out=${2:-${BUILD:-build}/ownchecks/fourstate}
 mkdir -p "$out"
 
 sources=("$rtl/common/nne_pkg.sv")

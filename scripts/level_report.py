@@ -9,13 +9,16 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-OUT = os.environ.get("LEVELS_OUT", "build/levels")
+BUILD = os.environ.get("BUILD", "build")
+GRADE = os.environ.get("GRADE", "g1063")
+SUFFIX = "" if GRADE == "g1063" else f"_{GRADE}"
+OUT = os.environ.get("LEVELS_OUT", f"{BUILD}/levels")
 REPORT = os.environ.get("REPORT", os.path.join(OUT, "level_report.txt"))
 SLICES = 4
 
 SIGNOFF = {
-    "nne_slice": os.environ.get("LEVEL_SLICE_SIGNOFF", "build/signoff/nne_slice"),
-    "nne_cluster": os.environ.get("LEVEL_CLUSTER_SIGNOFF", "build/signoff/nne_cluster"),
+    "nne_slice": os.environ.get("LEVEL_SLICE_SIGNOFF", f"build/signoff/nne_slice{SUFFIX}"),
+    "nne_cluster": os.environ.get("LEVEL_CLUSTER_SIGNOFF", f"build/signoff/nne_cluster{SUFFIX}"),
 }
 RAILS = ("VDD", "VSS")
 SUPPLY = 0.63
@@ -23,14 +26,14 @@ IR_LIMIT = 0.025
 
 LEVELS = {
     "nne_slice": {
-        "DATABASE": os.environ.get("SLICE_DATABASE", "build/nne_slice/8_final.odb"),
+        "DATABASE": os.environ.get("SLICE_DATABASE", f"{BUILD}/nne_slice/8_final.odb"),
         "CONSTRAINTS": os.environ.get("SLICE_CONSTRAINTS", "constraints/nne_slice"),
-        "SYNTH_NETLIST": os.environ.get("SYNTH_NETLIST", "build/nne_slice/1_synth.v"),
+        "SYNTH_NETLIST": os.environ.get("SYNTH_NETLIST", f"{BUILD}/nne_slice/1_synth.v"),
     },
     "nne_cluster": {
-        "DATABASE": os.environ.get("CLUSTER_DATABASE", "build/nne_cluster/8_final.odb"),
+        "DATABASE": os.environ.get("CLUSTER_DATABASE", f"{BUILD}/nne_cluster/8_final.odb"),
         "CONSTRAINTS": os.environ.get("CLUSTER_CONSTRAINTS", "constraints/nne_cluster"),
-        "SLICE_LIBERTY": os.environ.get("SLICE_LIBERTY", "build/nne_slice/abstract/nne_slice_SS.lib"),
+        "SLICE_LIBERTY": os.environ.get("SLICE_LIBERTY", f"{BUILD}/nne_slice/abstract/nne_slice_SS.lib"),
     },
 }
 

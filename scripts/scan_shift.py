@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+BUILD = os.environ.get("BUILD", "build")
 KIT_MODELS = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 KIT_FILES = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
              "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
@@ -327,19 +328,19 @@ def main():
     arguments = parser.parse_args()
 
     level = arguments.level
-    out = pathlib.Path(arguments.out or ROOT / "build/ownchecks" / level)
+    out = pathlib.Path(arguments.out or ROOT / BUILD / "ownchecks" / level)
     out.mkdir(parents=True, exist_ok=True)
 
     # netlists
     netlist = pathlib.Path(arguments.netlist) if arguments.netlist else out / f"{level}.v"
     if not arguments.netlist:
-        write_netlist(ROOT / f"build/{level}/5_place.odb", netlist)
+        write_netlist(ROOT / BUILD / level / "5_place.odb", netlist)
     sources = [netlist]
     with_slices = level == "nne_cluster" and not arguments.no_slices
     if with_slices:
         slice_netlist = pathlib.Path(arguments.slice_netlist) if arguments.slice_netlist else out / "nne_slice.v"
         if not arguments.slice_netlist:
-            write_netlist(ROOT / "build/nne_slice/5_place.odb", slice_netlist)
+            write_netlist(ROOT / BUILD / "nne_slice/5_place.odb", slice_netlist)
         sources.append(slice_netlist)
 
     library = {}
@@ -370,8 +371,8 @@ def main():
         stubs.append(stub)
 
     # expected chains
-    chains = read_chain_list(ROOT / f"build/{level}/scan_chains.txt")
-    slice_chains = read_chain_list(ROOT / "build/nne_slice/scan_chains.txt") if level == "nne_cluster" else {}
+    chains = read_chain_list(ROOT / BUILD / level / "scan_chains.txt")
+    slice_chains = read_chain_list(ROOT / BUILD / "nne_slice/scan_chains.txt") if level == "nne_cluster" else {}
     width = len(top.bits("scan_in"))
     expected = {}
     for bit in range(width):

@@ -6,7 +6,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-logs=build/signoff_all
+grade=${GRADE:-g1063}
+build=${BUILD:-build}
+suffix=""
+[ "$grade" = g1063 ] || suffix="_$grade"
+logs=$build/signoff_all
 mkdir -p "$logs"
 results=()
 failed=0
@@ -31,9 +35,10 @@ step() {
 # only SIGNOFF PASS is signed off; OPEN means every miss is on the pending list
 signoff_level() {
   local level=$1
+  local config=$level$suffix
   local log=$logs/signoff_$level.log
   local start=$(date +%s)
-  signoff run "signoff/$level.toml" -j "$2" --out "build/signoff/$level" > "$log" 2>&1
+  signoff run "signoff/$config.toml" -j "$2" --out "build/signoff/$config" > "$log" 2>&1
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
   local seconds=$(( $(date +%s) - start ))
@@ -46,11 +51,11 @@ signoff_level() {
 }
 
 # layout of both levels and the hand-off views
-step build make handoff THREADS="$threads"
+step build make handoff GRADE="$grade" THREADS="$threads"
 
 # The slice first, because the top's run takes each slice's power and its
 # verdict from the slice's own run: side by side, the top found neither.
-if [ -s build/nne_cluster/8_final.gds ]; then
+if [ -s "$build/nne_cluster/8_final.gds" ]; then
   for level in nne_slice nne_cluster; do
     signoff_level "$level" "$threads"
     result=$(cat "$logs/signoff_$level.result")
@@ -61,15 +66,15 @@ else
 fi
 
 # the project's own checks
-step slice_floorplan make slice-check THREADS="$threads"
-step cluster_floorplan make cluster-check THREADS="$threads"
-step slice_scan_shift make slice-scan-sim THREADS="$threads"
-step cluster_scan_shift make cluster-scan-sim THREADS="$threads"
-step fourstate make fourstate
-step slice_trunks make slice-trunks THREADS="$threads"
-step cluster_trunks make cluster-trunks THREADS="$threads"
-step flat_timing make flat-timing THREADS="$threads"
-step level_report make level-report THREADS="$threads"
+step slice_floorplan make slice-check GRADE="$grade" THREADS="$threads"
+step cluster_floorplan make cluster-check GRADE="$grade" THREADS="$threads"
+step slice_scan_shift make slice-scan-sim GRADE="$grade" THREADS="$threads"
+step cluster_scan_shift make cluster-scan-sim GRADE="$grade" THREADS="$threads"
+step fourstate make fourstate GRADE="$grade"
+step slice_trunks make slice-trunks GRADE="$grade" THREADS="$threads"
+step cluster_trunks make cluster-trunks GRADE="$grade" THREADS="$threads"
+step flat_timing make flat-timing GRADE="$grade" THREADS="$threads"
+step level_report make level-report GRADE="$grade" THREADS="$threads"
 
 echo
 printf '%s\n' "${results[@]}" | tee "$logs/summary.txt"

@@ -1,8 +1,9 @@
+source constraints/grade.tcl
 if {[string match shift* $::sdc_mode]} {
     set core_period 10000
     set bus_period 10000
 } else {
-    set core_period 941
+    set core_period $grade_period
     set bus_period 2500
 }
 

@@ -1,23 +1,23 @@
 # core_rst_n is asserted asynchronously and released through the reset synchronizers of both halves
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # the request enters the core through a two-flop synchronizer
 set request [get_cells {u_ahb.req$*}]
-set_max_delay 941 -ignore_clock_latency -from $request -to [get_clocks core_clk]
+set_max_delay $grade_period -ignore_clock_latency -from $request -to [get_clocks core_clk]
 set_false_path -hold -from $request -to [get_clocks core_clk]
 
 # address, direction and write data are held from the request until the acknowledge falls
 set request_fields [get_cells {u_ahb.req_addr* u_ahb.req_write$* u_ahb.req_wdata*}]
-set_max_delay 941 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+set_max_delay $grade_period -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
 set_false_path -hold -from $request_fields -to [get_clocks core_clk]
 
 # the acknowledge enters the AHB half through a two-flop synchronizer
 set acknowledge [get_cells {u_regs.ack$*}]
-set_max_delay 941 -ignore_clock_latency -from $acknowledge -to [get_clocks hclk]
+set_max_delay $grade_period -ignore_clock_latency -from $acknowledge -to [get_clocks hclk]
 set_false_path -hold -from $acknowledge -to [get_clocks hclk]
 
 # read data and the error flag are held while the acknowledge is high
 set answer_fields [get_cells {u_regs.ack_error$* u_regs.ack_rdata*}]
-set_max_delay 941 -ignore_clock_latency -from $answer_fields -to [get_clocks hclk]
+set_max_delay $grade_period -ignore_clock_latency -from $answer_fields -to [get_clocks hclk]
 set_false_path -hold -from $answer_fields -to [get_clocks hclk]

@@ -1,7 +1,8 @@
+source constraints/grade.tcl
 if {[string match shift* $::sdc_mode]} {
     set core_period 10000
 } else {
-    set core_period 941
+    set core_period $grade_period
 }
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -1,0 +1,100 @@
+{
+  "top": "nne_cluster",
+  "files": [
+    "rtl/common/nne_pkg.sv",
+    "rtl/common/nne_clock_gate.sv",
+    "rtl/common/nne_reset_sync.sv",
+    "rtl/common/nne_sram_128x64.sv",
+    "rtl/common/nne_sram_256x32.sv",
+    "rtl/common/nne_sram_256x64.sv",
+    "rtl/common/nne_sync.sv",
+    "rtl/slice/nne_capture.sv",
+    "rtl/slice/nne_param_bank.sv",
+    "rtl/slice/nne_requant.sv",
+    "rtl/slice/nne_slice.sv",
+    "rtl/slice/nne_sum_tree.sv",
+    "rtl/slice/nne_table.sv",
+    "rtl/top/nne_ahb_slave.sv",
+    "rtl/top/nne_chain.sv",
+    "rtl/top/nne_cluster.sv",
+    "rtl/top/nne_engine.sv",
+    "rtl/top/nne_engine_batch.sv",
+    "rtl/top/nne_mac.sv",
+    "rtl/top/nne_regs.sv",
+    "rtl/top/nne_weights_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.881,
+      "target_ns": 0.881
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "nne_cluster_tb",
+    "files": [
+      "tb/ahb_checker.sv",
+      "tb/ahb_master.sv",
+      "tb/nne_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=ahb",
+      "+test=update",
+      "+test=update_full",
+      "+test=leader",
+      "+test=follower",
+      "+test=swap",
+      "+test=core_reset",
+      "+test=hreset",
+      "+test=gate",
+      "+test=auto"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/nne_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "nne_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/nne_cluster/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,128 @@
+include = "signoff/nne_cluster.limits.toml"
+design = "designs/nne_cluster_g1134.json"
+patience = 4
+
+[files]
+synth = "build/g1134/nne_cluster/1_synth.v"
+odb = "build/g1134/nne_cluster/8_final.odb"
+gds = "build/g1134/nne_cluster/8_final.gds"
+
+[[macro]]
+name = "nne_slice"
+lef = "build/g1134/nne_slice/abstract/nne_slice.lef"
+gds = "build/g1134/nne_slice/8_final.gds"
+lib = { slow = "build/g1134/nne_slice/abstract/nne_slice_SS.lib", typical = "build/g1134/nne_slice/abstract/nne_slice_TT.lib", fast = "build/g1134/nne_slice/abstract/nne_slice_FF.lib" }
+report = "build/signoff/nne_slice_g1134/report.json"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nne_cluster/func.sdc"]
+vars = { GRADE = "g1134" }
+
+[[mode]]
+name = "func_fresh"
+sdc = ["constraints/nne_cluster/func_fresh.sdc"]
+vars = { GRADE = "g1134" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nne_cluster/shift.sdc"]
+vars = { GRADE = "g1134" }
+
+[[mode]]
+name = "shift_fresh"
+sdc = ["constraints/nne_cluster/shift_fresh.sdc"]
+vars = { GRADE = "g1134" }
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "func_fresh"]
+input_ns = [0.0, 1.25]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after synthesis"
+
+[[timing.port]]
+name = ["wchain_*"]
+modes = ["shift", "shift_fresh"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["sample_*"]
+modes = ["shift", "shift_fresh"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["soft_*"]
+modes = ["shift", "shift_fresh"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hready", "hwdata*", "hresetn"]
+modes = ["shift", "shift_fresh"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp"]
+modes = ["shift", "shift_fresh"]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave tells transfers from IDLE and BUSY by htrans[1] alone; NONSEQ and SEQ are served alike"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ahb.u_core_reset_sync.stage", "u_core_reset_sync.stage"]
+reason = "the asynchronous core reset pin, released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_regs.ack"]
+reason = "the request and acknowledge of the four-phase handshake between the AHB half and the core half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_wdata", "u_ahb.req_addr"]
+reason = "held by the AHB half from the request's rise until the acknowledge falls, and taken by the core half once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_error", "u_regs.ack_rdata"]
+reason = "held by the core half while its acknowledge is high, and taken by the AHB half once the synchronized acknowledge is seen"
+
+# the speed grade for 113.4375 GBd lanes
+[[goal]]
+figure = "period_ns"
+max = 0.881
