@@ -11,6 +11,7 @@ else
 BUILD := build/$(GRADE)
 endif
 grade_flow := $(wildcard grades/$(GRADE)/flow.tcl)
+grade_stage = $(wildcard grades/$(GRADE)/$(1).tcl)
 rtl_patch := $(wildcard grades/$(GRADE)/rtl.patch)
 RTL := $(if $(rtl_patch),$(BUILD)/rtl,rtl)
 export GRADE BUILD RTL
@@ -26,21 +27,21 @@ common := flow/session.tcl flow/long_life.tcl constraints/grade.tcl $(grade_flow
 slice_sdc := $(filter-out constraints/nne_slice/views.sdc,$(wildcard constraints/nne_slice/*.sdc))
 
 slice_synth := $(BUILD)/nne_slice/stamps/synth-$(call digest,$(rtl_slice) flow/synth.tcl flow/long_life.tcl constraints/grade.tcl $(rtl_patch))
-slice_floorplan := $(BUILD)/nne_slice/stamps/floorplan-$(call digest,$(common) flow/floorplan.tcl $(slice_sdc),$(slice_synth))
+slice_floorplan := $(BUILD)/nne_slice/stamps/floorplan-$(call digest,$(common) flow/floorplan.tcl $(call grade_stage,floorplan) $(slice_sdc),$(slice_synth))
 slice_scan := $(BUILD)/nne_slice/stamps/scan-$(call digest,$(common) flow/scan.tcl,$(slice_floorplan))
 slice_pdn := $(BUILD)/nne_slice/stamps/pdn-$(call digest,$(common) flow/pdn.tcl,$(slice_scan))
 slice_place := $(BUILD)/nne_slice/stamps/place-$(call digest,$(common) flow/place.tcl flow/scan_stitch.tcl $(slice_sdc),$(slice_pdn))
 slice_abstract := $(BUILD)/nne_slice/stamps/abstract-$(call digest,$(common) flow/abstract.tcl,$(slice_place))
-slice_cts := $(BUILD)/nne_slice/stamps/cts-$(call digest,$(common) flow/cts.tcl $(slice_sdc),$(slice_place))
+slice_cts := $(BUILD)/nne_slice/stamps/cts-$(call digest,$(common) flow/cts.tcl $(call grade_stage,cts) $(slice_sdc),$(slice_place))
 slice_trunk := $(BUILD)/nne_slice/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(slice_cts))
-slice_route := $(BUILD)/nne_slice/stamps/route-$(call digest,$(common) flow/route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(slice_sdc),$(slice_trunk))
-slice_eco := $(BUILD)/nne_slice/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(slice_sdc),$(slice_route))
+slice_route := $(BUILD)/nne_slice/stamps/route-$(call digest,$(common) flow/route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(call grade_stage,route) $(slice_sdc),$(slice_trunk))
+slice_eco := $(BUILD)/nne_slice/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(call grade_stage,eco) $(slice_sdc),$(slice_route))
 slice_finish := $(BUILD)/nne_slice/stamps/finish-$(call digest,$(common) flow/finish.tcl,$(slice_eco))
 slice_views := $(BUILD)/nne_slice/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_slice/views.sdc constraints/nne_slice/clocks.sdc,$(slice_finish))
 
 cluster_sdc := $(filter-out constraints/nne_cluster/views.sdc,$(wildcard constraints/nne_cluster/*.sdc))
 cluster_synth := $(BUILD)/nne_cluster/stamps/synth-$(call digest,$(rtl_cluster) flow/synth.tcl flow/long_life.tcl constraints/grade.tcl $(rtl_patch))
-cluster_floorplan := $(BUILD)/nne_cluster/stamps/floorplan-$(call digest,$(common) flow/floorplan.tcl $(cluster_sdc),$(cluster_synth) $(slice_views))
+cluster_floorplan := $(BUILD)/nne_cluster/stamps/floorplan-$(call digest,$(common) flow/floorplan.tcl $(call grade_stage,floorplan) $(cluster_sdc),$(cluster_synth) $(slice_views))
 cluster_scan := $(BUILD)/nne_cluster/stamps/scan-$(call digest,$(common) flow/scan.tcl,$(cluster_floorplan))
 cluster_pdn := $(BUILD)/nne_cluster/stamps/pdn-$(call digest,$(common) flow/top_pdn.tcl,$(cluster_scan))
 cluster_place := $(BUILD)/nne_cluster/stamps/place-$(call digest,$(common) flow/place.tcl flow/scan_stitch.tcl $(cluster_sdc),$(cluster_pdn))
@@ -48,10 +49,10 @@ cluster_place := $(BUILD)/nne_cluster/stamps/place-$(call digest,$(common) flow/
 # The top follows the slice's views and GDS through the slice's stamps, which
 # come before its floorplan. A digest of the generated files themselves would be taken
 # before a clean build makes them, and the next make would redo the top.
-cluster_cts := $(BUILD)/nne_cluster/stamps/cts-$(call digest,$(common) flow/top_cts.tcl $(cluster_sdc),$(cluster_place))
+cluster_cts := $(BUILD)/nne_cluster/stamps/cts-$(call digest,$(common) flow/top_cts.tcl $(call grade_stage,cts) $(cluster_sdc),$(cluster_place))
 cluster_trunk := $(BUILD)/nne_cluster/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(cluster_cts))
-cluster_route := $(BUILD)/nne_cluster/stamps/route-$(call digest,$(common) flow/top_route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(cluster_sdc),$(cluster_trunk))
-cluster_eco := $(BUILD)/nne_cluster/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(cluster_sdc),$(cluster_route))
+cluster_route := $(BUILD)/nne_cluster/stamps/route-$(call digest,$(common) flow/top_route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(call grade_stage,route) $(cluster_sdc),$(cluster_trunk))
+cluster_eco := $(BUILD)/nne_cluster/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(call grade_stage,eco) $(cluster_sdc),$(cluster_route))
 cluster_finish := $(BUILD)/nne_cluster/stamps/finish-$(call digest,$(common) flow/top_finish.tcl,$(cluster_eco))
 cluster_views := $(BUILD)/nne_cluster/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_cluster/views.sdc constraints/nne_cluster/clocks.sdc constraints/nne_cluster/crossings.sdc,$(cluster_finish))
 
@@ -77,7 +78,7 @@ openroad := openroad -no_init -exit
 	slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-abstract slice-check \
 	slice-cts slice-trunk slice-route slice-eco slice-finish slice-views slice-trunks \
 	cluster-synth cluster-floorplan cluster-scan cluster-pdn cluster-place cluster-check \
-	cluster-cts cluster-trunk cluster-route cluster-eco cluster-finish cluster-trunks cluster-views handoff signoff level-report flat-timing
+	cluster-cts cluster-trunk cluster-route cluster-eco cluster-finish cluster-trunks cluster-views handoff handoff-fault signoff level-report flat-timing
 
 synth: slice-synth cluster-synth
 floorplan: slice-floorplan cluster-floorplan
@@ -168,6 +169,10 @@ $(cluster_modes): | $(cluster_finish)
 handoff: $(slice_views) $(slice_modes) $(cluster_views) $(cluster_modes)
 	bash scripts/handoff.sh
 
+# the package check, seen to fail on a copy whose Liberty carries the other grade's period
+handoff-fault:
+	bash scripts/test_handoff_grade.sh
+
 # every level rebuilt to GDS, the whole sign-off run of each and the project's own checks
 signoff:
 	bash scripts/signoff_all.sh
@@ -192,6 +197,15 @@ flat-timing: $(slice_views) $(cluster_eco)
 # utilization, spine and channel, SLVT share and mode derates of both final databases
 level-report: $(slice_finish) $(cluster_finish)
 	python3 scripts/level_report.py
+
+# worst path into each pipeline stage, hold from the watched start points, SLVT share and clock
+# latency of one level's placed, tree or routed database (STAGE=placed, cts or routed)
+STAGE ?= routed
+slice-stage-table:
+	DESIGN=nne_slice OUT=$(BUILD)/nne_slice STAGE=$(STAGE) $(openroad) scripts/stage_table.tcl
+
+cluster-stage-table:
+	DESIGN=nne_cluster OUT=$(BUILD)/nne_cluster STAGE=$(STAGE) $(openroad) scripts/stage_table.tcl
 
 # unconstrained endpoints, constraints that match nothing, illegal macros, open supplies
 slice-place-checks: $(slice_place)
@@ -219,4 +233,4 @@ FOURSTATE_RTL ?= $(RTL)
 fourstate:
 	bash scripts/fourstate.sh $(FOURSTATE_RTL)
 
-.PHONY: slice-scan-sim cluster-scan-sim fourstate
+.PHONY: slice-scan-sim cluster-scan-sim fourstate slice-stage-table cluster-stage-table

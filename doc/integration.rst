@@ -376,10 +376,20 @@ other 24 are followers (``CTRL.LEADER`` = 0), which forward every message two
 cycles after it arrives and keep their engine's clock gated off. The last
 cluster's ``wchain_out`` pins are left open.
 
-So that every cluster swaps on the same sample word, cluster j (j = 0 the leader)
-is programmed with ``SWAP_DELAY`` = 48 - 2j (Crinoid-NNE interface, Swap offset).
-This assumes that every cluster takes its part of the lane's sample word in the
-same cycle.
+Swap delay
+----------
+
+So that every cluster swaps on the same sample word, each cluster's ``SWAP_DELAY``
+makes up for the chain's delay to it. Let d_j be the number of ``core_clk`` cycles
+from the edge at which the leader loads a swap message into its ``wchain_out``
+register to the edge at which cluster j loads the same message into its own (j = 0
+the leader, so d_0 = 0). Cluster j is programmed with ``SWAP_DELAY`` = d_24 - d_j.
+This assumes that every cluster takes its part of the lane's sample word in the same
+cycle.
+
+Each hop costs the two cycles of the follower and one more for every register that
+the lane adds on it. Without added registers d_j = 2j and d_24 = 48, so cluster j is
+programmed with 48 - 2j.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +407,68 @@ same cycle.
    * - 20 to 24
      - 8, 6, 4, 2, 0
 
-The lane must add no register on the chain between clusters. With one more stage
-on every hop the leader would need ``SWAP_DELAY`` = 72, which its 6-bit field cannot
-hold.
+The lane may add registers on the chain between clusters, on any hop and in any
+number, odd or even. With R added registers over the whole lane, d_24 = 48 + R. The
+leader's value d_24 must fit the 6-bit field, whose largest value is 63, so the lane
+may add at most 15 registers in all. With one register on the hop into cluster 9 and
+two on the hop into cluster 17, for example, d_24 = 51 and the clusters are
+programmed as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - positions j
+     - d_j
+     - ``SWAP_DELAY``
+   * - 0 to 8
+     - 2j
+     - 51 - 2j, from 51 to 35
+   * - 9 to 16
+     - 2j + 1
+     - 50 - 2j, from 32 to 18
+   * - 17 to 24
+     - 2j + 3
+     - 48 - 2j, from 14 to 0
+
+An added register is clocked by ``core_clk`` and takes a message in every cycle,
+with no enable, so that the chain keeps its order and its rate of one message per
+cycle. Its valid bit is reset by ``core_rst_n``, like the clusters' ``wchain_out``
+registers. A follower ignores its chain input for one cycle only after its reset
+ends, so a message left in an added register by a short reset would otherwise be
+taken as a new one.
+
+The rule follows from the interface. Cluster j swaps at the edge E_j +
+``SWAP_DELAY`` + 1, where E_j is the edge at which it loads the swap message into
+``wchain_out`` (Crinoid-NNE interface, Swap offset). A follower loads a message two
+cycles after it arrives on ``wchain_in`` (Crinoid-NNE interface, Follower), and every
+added register delays the arrival by one cycle, so E_j = E_0 + d_j. Every cluster
+therefore swaps at the edge E_0 + d_24 + 1. Only the sum of the delays counts, so
+neither the place nor the parity of the added registers matters.
+
+The swap windows differ in length, from d_24 + 11 cycles in the leader to 11 cycles
+in the last cluster, but each ends 10 cycles after the swap edge (Crinoid-NNE
+interface, Weight sets and swap), so all of them close on the same edge. The
+leader's engine sends no parameter message inside the leader's window (Crinoid-NNE
+interface, Weight update), and the leader refuses ``COMMAND.SWAP`` while its swap is
+pending (Crinoid-NNE interface, Write rules). Every later message therefore leaves
+the leader after all windows have closed and reaches each follower later still. No
+follower drops a parameter or sets ``CHAIN_DROP`` for it, and none ignores the next
+swap message.
+
+Added registers lengthen the leader's window by R cycles. The leader's next update
+does not begin its fourth step, and the leader refuses ``COMMAND.SWAP``, until that
+window has closed. The leader's ``STATUS.SWAP_PENDING`` falls as the last window
+closes, so it shows when the whole lane has swapped. ``STATUS.BUSY`` does not,
+because it falls as the leader loads the swap message, d_24 + 1 cycles before the
+swap edge. A value one above or below the rule moves that cluster's swap by one
+sample word.
+
+``tests/run_lane_chain.sh`` simulates a leader and three followers of the RTL in
+Verilator. It runs three lanes, with no added register, with 0, 3 and 1 registers on
+the three hops, and with 20, 20 and 17, which gives the leader ``SWAP_DELAY`` = 63.
+Each lane runs an update and then a ``COMMAND.SWAP`` in the leader, and every
+cluster must swap and close its window in the same cycle. A fourth run gives one
+follower a value one too high and must fail.
 
 Power
 =====

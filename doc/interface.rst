@@ -429,9 +429,12 @@ loaded into its ``wchain_out`` register, at edge E (so the message is on
 ``wchain_out`` in the cycle after E). The swap edge is S = E + ``SWAP_DELAY`` + 1.
 The word on ``sample_in`` in the cycle before S is the first word computed with
 the new set, and its soft outputs appear 12 cycles later. A follower's E is 2
-cycles after the previous cluster's, so software programs ``SWAP_DELAY`` = 48 - 2j
-in cluster j of a 25-cluster lane (j = 0 the leader), and all clusters swap on one
-word. ``COMMAND.SWAP`` in a follower schedules a local swap as if a swap message
+cycles after the previous cluster's, plus one cycle for every register that the
+lane adds on the chain between them. If d_j is the number of cycles from the
+leader's E to cluster j's (j = 0 the leader), software programs ``SWAP_DELAY`` =
+d_24 - d_j in cluster j of a 25-cluster lane, and all clusters swap on one word.
+With no added register this is 48 - 2j, and the 6-bit field allows at most 15
+added registers over the lane. ``COMMAND.SWAP`` in a follower schedules a local swap as if a swap message
 had been loaded at the edge that completes the command's core access.
 
 A swap message that arrives while a swap is pending is forwarded and otherwise

@@ -12,6 +12,8 @@ import struct
 import subprocess
 import sys
 
+from grade_liberty import REFERENCE_GRADE, design_file, period_ps, time_unit_ps
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEVELS = ("nne_cluster", "nne_slice")
@@ -24,8 +26,7 @@ LOAD_FF = 4.0
 # clocks and no driving cell, so a sound view agrees with the netlist to rounding.
 LATENCY_TOLERANCE_PS = 1.0
 
-# core_clk and its uncertainties, as in the cluster's constraints
-CHAIN_PERIOD_PS = 941.0
+# core_clk's uncertainties, as in the cluster's constraints; its period is the grade's
 CHAIN_SETUP_UNCERTAINTY_PS = 28.0
 CHAIN_HOLD_UNCERTAINTY_PS = 8.0
 
@@ -113,6 +114,62 @@ def read_lef(path):
             elif words[0] == "OBS":
                 pin = None
     return macro
+
+
+def lef_outline(path):
+    macro = read_lef(path)
+    with open(path) as file:
+        obstruction = re.search(r"^\s*OBS\b(.*?)^\s*END\b", file.read(), re.S | re.M)
+    macro["obstructions"] = set(re.findall(r"^\s*LAYER\s+(\S+)", obstruction.group(1), re.M)) if obstruction else set()
+    return macro
+
+
+def pins_named(names, which=""):
+    return f"{len(names)} pin{'' if len(names) == 1 else 's'}{which}: {' '.join(names[:8])}"
+
+
+def lef_differences(path, reference_path):
+    this, other = lef_outline(path), lef_outline(reference_path)
+    if not this["pins"] or this["size"] is None:
+        return ["no macro size or pins read"]
+    if not other["pins"] or other["size"] is None:
+        return [f"no macro size or pins read from the {REFERENCE_GRADE} LEF"]
+    differences = []
+    if this["name"] != other["name"]:
+        differences.append(f"macro {this['name']}, the {REFERENCE_GRADE} LEF has {other['name']}")
+    if this["size"] != other["size"]:
+        differences.append(f"size {this['size'][0]} x {this['size'][1]} um, the {REFERENCE_GRADE} LEF has "
+                           f"{other['size'][0]} x {other['size'][1]} um")
+    extra = sorted(set(this["pins"]) - set(other["pins"]))
+    lacking = sorted(set(other["pins"]) - set(this["pins"]))
+    if extra:
+        differences.append(f"has {pins_named(extra, f' that the {REFERENCE_GRADE} LEF lacks')}")
+    if lacking:
+        differences.append(f"lacks {pins_named(lacking, f' of the {REFERENCE_GRADE} LEF')}")
+    kinds = []
+    shapes = []
+    for name in sorted(set(this["pins"]) & set(other["pins"])):
+        pin, reference = this["pins"][name], other["pins"][name]
+        if (pin["direction"], pin["use"]) != (reference["direction"], reference["use"]):
+            kinds.append(name)
+        if sorted(pin["shapes"]) != sorted(reference["shapes"]):
+            shapes.append(name)
+    if kinds:
+        differences.append(f"direction or use differs from the {REFERENCE_GRADE} LEF on {pins_named(kinds)}")
+    if shapes:
+        differences.append(f"layers or shapes differ from the {REFERENCE_GRADE} LEF on {pins_named(shapes)}")
+    if this["obstructions"] != other["obstructions"]:
+        differences.append(f"obstructions on {' '.join(sorted(this['obstructions'])) or 'no layer'}, the "
+                           f"{REFERENCE_GRADE} LEF on {' '.join(sorted(other['obstructions'])) or 'no layer'}")
+    return differences
+
+
+def manifest_grade(path):
+    with open(path) as file:
+        found = re.findall(r"^Grade (\w+), core_clk period ([0-9.]+) ps$", file.read(), re.M)
+    if len(found) != 1:
+        return None, None
+    return found[0][0], float(found[0][1])
 
 
 def read_verilog_ports(path, module):
@@ -349,12 +406,21 @@ def scan_sdc_command(text):
 # checks
 
 class Check:
-    def __init__(self, package, out):
+    def __init__(self, package, out, grade, reference):
         self.package = package
         self.out = out
+        self.grade = grade
+        self.reference = reference
         self.failures = []
         self.lines = []
         self.figures = {}
+        self.period = None
+        self.design = "no design file"
+        try:
+            self.design = os.path.relpath(design_file(grade), ROOT)
+            self.period = period_ps(grade)
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            self.fail(f"grade {grade}: no core_clk period: {error}")
 
     def fail(self, message):
         self.failures.append(message)
@@ -397,6 +463,11 @@ class Check:
             self.fail(f"MANIFEST: lists {name}, which is not a view of the package")
         if re.search(r"built from commit [0-9a-f]{40}", open(manifest).read()) is None:
             self.fail("MANIFEST: no commit named")
+        grade, period = manifest_grade(manifest)
+        if grade != self.grade:
+            self.fail(f"MANIFEST: names grade {grade or 'none'}, not {self.grade}")
+        elif self.period is not None and abs(period - self.period) > 0.001:
+            self.fail(f"MANIFEST: names a core_clk period of {period:g} ps, and grade {grade} has {self.period:g} ps")
         self.say(f"Files: {len(expected)} views and MANIFEST, checksums compared")
 
     def constraints(self, level):
@@ -418,7 +489,22 @@ class Check:
                 named.update((mode, port) for port in ports)
             if designs != {level}:
                 self.fail(f"{name}: current_design is {sorted(designs) or 'missing'}, not {level}")
+            if mode.startswith("func"):
+                self.sdc_period(name, commands)
         return named
+
+    def sdc_period(self, name, commands):
+        periods = []
+        for number, text in commands:
+            if text.startswith("set_units"):
+                self.fail(f"{name} line {number}: set_units, and the check takes the SDC's time in ps")
+            if text.startswith("create_clock") and re.search(r"\[get_ports \{?core_clk\}?\]", text):
+                period = re.search(r"-period\s+([0-9.]+)", text)
+                periods.append(period.group(1) if period else None)
+        if len(periods) != 1 or periods[0] is None:
+            self.fail(f"{name}: {len(periods)} create_clock commands with a period on core_clk")
+        elif self.period is not None and abs(float(periods[0]) - self.period) > 0.01:
+            self.fail(f"{name}: core_clk period {periods[0]} ps, and grade {self.grade} has {self.period:g} ps")
 
     def ports(self, level, named):
         before = len(self.failures)
@@ -522,7 +608,8 @@ class Check:
                 self.fail(f"{name}: carries {word}, and the views are meant to carry no derate")
             figures[corner] = {"voltage": library["attrs"].get("nom_voltage"),
                                "temperature": library["attrs"].get("nom_temperature"),
-                               "area": cell["attrs"].get("area"), "paths": {}, "pins": pins}
+                               "area": cell["attrs"].get("area"), "paths": {}, "pins": pins,
+                               "library": library["name"], "time_unit": library["attrs"].get("time_unit")}
             for clock in CLOCKS[level]:
                 paths = clock_tree_paths(pins, clock) if clock in pins else {}
                 if set(paths) != {"min", "max"} or None in paths["min"] + paths["max"]:
@@ -534,6 +621,99 @@ class Check:
                         self.fail(f"{name}: {clock} {edge} min_clock_tree_path {low:.1f} ps is above "
                                   f"max_clock_tree_path {high:.1f} ps")
         return figures
+
+    def grade_views(self):
+        before = len(self.failures)
+        rows = []
+        for level in LEVELS:
+            figures = self.liberty_figures(level)
+            for corner in CORNERS:
+                if corner not in figures:
+                    continue
+                name = f"{level}_{corner}.lib"
+                library = figures[corner]["library"]
+                if library != f"{level}_{self.grade}_{corner}":
+                    self.fail(f"{name}: library {library}, not {level}_{self.grade}_{corner}")
+                period = None
+                pin = figures[corner]["pins"].get("core_clk")
+                try:
+                    if pin is None or "min_period" not in pin["attrs"]:
+                        self.fail(f"{name}: no min_period on core_clk")
+                    else:
+                        period = float(pin["attrs"]["min_period"]) * time_unit_ps(figures[corner]["time_unit"] or "")
+                except ValueError as error:
+                    self.fail(f"{name}: core_clk min_period not read: {error}")
+                if period is not None and self.period is not None and abs(period - self.period) > 0.001:
+                    self.fail(f"{name}: core_clk min_period {period:g} ps, and grade {self.grade} has {self.period:g} ps")
+                rows.append([name, library, figures[corner]["time_unit"], "?" if period is None else f"{period:g}"])
+        period = "?" if self.period is None else f"{self.period:g}"
+        self.say(f"Grade {self.grade}: core_clk at {period} ps ({self.design})")
+        self.say()
+        self.lines += ["  " + line for line in table(["view", "library", "time unit", "core_clk min_period (ps)"], rows)]
+        self.say()
+        self.say(f"  library names and core_clk min_period of grade {self.grade}: "
+                 f"{'PASS' if len(self.failures) == before else 'FAIL'}")
+
+    def compare(self):
+        self.say(f"Against grade {REFERENCE_GRADE}")
+        self.say()
+        if self.grade == REFERENCE_GRADE:
+            self.say(f"  grade {self.grade} is the reference, so nothing is compared")
+            self.say()
+            return
+        self.say(f"  reference package {os.path.abspath(self.reference)}")
+        manifest = os.path.join(self.reference, "MANIFEST")
+        if not os.path.isfile(manifest):
+            self.fail(f"reference: no {REFERENCE_GRADE} package at {self.reference}")
+            self.say("  no reference package: FAIL")
+            self.say()
+            return
+        grade, _ = manifest_grade(manifest)
+        if grade != REFERENCE_GRADE:
+            self.fail(f"reference: {self.reference} holds grade {grade or 'none'}, not {REFERENCE_GRADE}")
+        for level in LEVELS:
+            try:
+                differences = lef_differences(self.path(f"{level}.lef"), os.path.join(self.reference, f"{level}.lef"))
+            except (OSError, ValueError, IndexError, TypeError) as error:
+                differences = [f"not compared with the {REFERENCE_GRADE} LEF: {error}"]
+            for difference in differences:
+                self.fail(f"{level}.lef: {difference}")
+            self.say(f"  {level}.lef: macro size, pins (direction, use, layers and shapes) and obstruction layers "
+                     f"as in {REFERENCE_GRADE}: {'FAIL' if differences else 'PASS'}")
+        self.say()
+
+        # the difference moves with the grade's clock tree, so it is reported and not judged
+        self.say(f"  Clock insertion delay of {self.grade} and {REFERENCE_GRADE}, ps, rise / fall (Liberty min_ and "
+                 f"max_clock_tree_path); difference is {self.grade} less {REFERENCE_GRADE}, not judged:")
+        self.say()
+        show = lambda pair: " / ".join("?" if value is None else f"{value:.1f}" for value in pair)
+        rows = []
+        for level in LEVELS:
+            figures = self.liberty_figures(level)
+            for corner in CORNERS:
+                name = f"{level}_{corner}.lib"
+                try:
+                    _, _, pins, _ = liberty_cell(os.path.join(self.reference, name), level)
+                except (OSError, ValueError, KeyError) as error:
+                    self.fail(f"reference {name}: {error}")
+                    continue
+                for clock in CLOCKS[level]:
+                    paths = figures.get(corner, {"paths": {}})["paths"].get(clock)
+                    reference = clock_tree_paths(pins, clock) if clock in pins else {}
+                    if set(reference) != {"min", "max"} or None in reference["min"] + reference["max"]:
+                        self.fail(f"reference {name}: {clock} lacks a min or max clock tree path")
+                        continue
+                    if paths is None:
+                        continue
+                    row = [level, corner, clock]
+                    for bound in ("min", "max"):
+                        row += [show(paths[bound]), show(reference[bound]),
+                                " / ".join(f"{a - b:+.1f}" for a, b in zip(paths[bound], reference[bound]))]
+                    rows.append(row)
+        self.lines += ["  " + line for line in table(
+            ["level", "corner", "clock", f"{self.grade} min", f"{REFERENCE_GRADE} min", "difference",
+             f"{self.grade} max", f"{REFERENCE_GRADE} max", "difference"], rows)]
+        self.say()
 
     def interfaces(self, level, corner, pins, lef):
         groups = {}
@@ -650,12 +830,14 @@ class Check:
             if None in (late, early, setup, hold):
                 self.fail(f"nne_cluster_{corner}.lib: weight chain arcs missing")
                 continue
-            rows.append([corner, f"{early:.1f} to {late:.1f}", f"{setup:.1f}", f"{hold:.1f}",
-                         f"{CHAIN_PERIOD_PS - CHAIN_SETUP_UNCERTAINTY_PS - late - setup:.1f}",
+            setup_slack = "?" if self.period is None else \
+                f"{self.period - CHAIN_SETUP_UNCERTAINTY_PS - late - setup:.1f}"
+            rows.append([corner, f"{early:.1f} to {late:.1f}", f"{setup:.1f}", f"{hold:.1f}", setup_slack,
                          f"{early - hold - CHAIN_HOLD_UNCERTAINTY_PS:.1f}"])
+        period = "?" if self.period is None else f"{self.period:g}"
         self.say()
         self.say(f"  From one cluster's wchain_out to the next one's wchain_in, with the same clock arrival at both "
-                 f"clock pins, no wire and no derate, at {CHAIN_PERIOD_PS:g} ps with {CHAIN_SETUP_UNCERTAINTY_PS:g} "
+                 f"clock pins, no wire and no derate, at {period} ps with {CHAIN_SETUP_UNCERTAINTY_PS:g} "
                  f"and {CHAIN_HOLD_UNCERTAINTY_PS:g} ps of uncertainty, ps:")
         self.say()
         self.lines += ["  " + line for line in table(["corner", "clock to out", "setup", "hold", "setup slack",
@@ -742,6 +924,8 @@ class Check:
         self.say(f"Package {os.path.abspath(self.package)}")
         self.say()
         self.files()
+        self.say()
+        self.grade_views()
         self.say()
         self.say("Ports and constraints")
         self.say()
@@ -833,6 +1017,7 @@ class Check:
         self.lines += table(["level", "corner", "clock", "Liberty min", "Liberty max", "netlist min",
                              "netlist max"], rows)
         self.say()
+        self.compare()
 
         # port timing of the views
         for level in LEVELS:
@@ -859,9 +1044,13 @@ class Check:
         return not self.failures
 
 
-def describe(package):
+def describe(package, grade):
     """The manifest's notes, read from the package and the kit."""
-    lines = ["Corners", ""]
+    lines = [f"Grade {grade}, core_clk period {period_ps(grade):g} ps", ""]
+    lines.append(f"Each Liberty view names the grade in its library name ({LEVELS[0]}_{grade}_SS and the others)")
+    lines.append("and gives the period as the min_period of its core_clk pin.")
+    lines.append("")
+    lines += ["Corners", ""]
     rows = []
     for corner in CORNERS:
         conditions = set()
@@ -967,23 +1156,28 @@ def describe(package):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("package", nargs="?", default="build/handoff")
-    parser.add_argument("--out", default="build/handoff_check")
+    parser.add_argument("package", nargs="?")
+    parser.add_argument("--grade", default=os.environ.get("GRADE") or REFERENCE_GRADE)
+    parser.add_argument("--out")
+    parser.add_argument("--reference", default=f"build/handoff_{REFERENCE_GRADE}")
     parser.add_argument("--describe", action="store_true")
     arguments = parser.parse_args()
+    build = os.environ.get("BUILD") or "build"
+    package = arguments.package or os.path.join(build, f"handoff_{arguments.grade}")
+    out = arguments.out or os.path.join(build, f"handoff_check_{arguments.grade}")
     os.chdir(ROOT)
     if arguments.describe:
-        print("\n".join(describe(arguments.package)))
+        print("\n".join(describe(package, arguments.grade)))
         return 0
-    os.makedirs(arguments.out, exist_ok=True)
+    os.makedirs(out, exist_ok=True)
     jobs = max(1, int(os.environ.get("THREADS", "2")))
-    check = Check(arguments.package, arguments.out)
+    check = Check(package, out, arguments.grade, arguments.reference)
     try:
         passed = check.run(jobs)
     except Exception as error:
         check.say(f"HANDOFF CHECK FAIL: the check stopped: {error!r}")
         passed = False
-    report = os.path.join(arguments.out, "report.txt")
+    report = os.path.join(out, "report.txt")
     with open(report, "w") as file:
         file.write("\n".join(check.lines) + "\n")
     print("\n".join(check.lines))

@@ -46,6 +46,7 @@ signoff_step() {
 step model_tests python3 -m pytest -q tests/test_model.py
 step cases_current python3 model/gen_cases.py --check
 step design_json_current python3 scripts/design_json.py --check
+step lane_chain bash tests/run_lane_chain.sh
 step slice_function signoff_step build/ci/slice_function signoff/nne_slice.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci_slice_function
 step cluster_function signoff_step build/ci/cluster_function signoff/nne_cluster.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci_cluster_function
 step slice_place make slice-place THREADS="$threads"
@@ -54,6 +55,13 @@ step slice_floorplan_targets make slice-check THREADS="$threads"
 step slice_early signoff_step build/ci/slice_early signoff/nne_slice.toml --early build/nne_slice/5_place.odb -j "$threads" --out build/signoff/ci_slice_early
 step cluster_synth make cluster-synth THREADS="$threads"
 step cluster_early signoff_step build/ci/cluster_early signoff/nne_cluster.toml --early build/nne_cluster/1_synth.v -j "$threads" --out build/signoff/ci_cluster_early
+
+# the 881 ps grade: its configurations, and its constraints on its own synthesized netlists
+step g1134_slice_design signoff_step build/ci/g1134_slice_design signoff/nne_slice_g1134.toml --only lock,design -j "$threads" --out build/signoff/ci_g1134_slice_design
+step g1134_cluster_design signoff_step build/ci/g1134_cluster_design signoff/nne_cluster_g1134.toml --only lock,design -j "$threads" --out build/signoff/ci_g1134_cluster_design
+step g1134_synth make slice-synth cluster-synth GRADE=g1134 THREADS="$threads"
+step g1134_slice_early signoff_step build/ci/g1134_slice_early signoff/nne_slice_g1134.toml --early build/g1134/nne_slice/1_synth.v -j "$threads" --out build/signoff/ci_g1134_slice_early
+step g1134_cluster_early signoff_step build/ci/g1134_cluster_early signoff/nne_cluster_g1134.toml --early build/g1134/nne_cluster/1_synth.v -j "$threads" --out build/signoff/ci_g1134_cluster_early
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"

@@ -52,6 +52,7 @@ signoff_level() {
 
 # layout of both levels and the hand-off views
 step build make handoff GRADE="$grade" THREADS="$threads"
+step handoff_fault make handoff-fault GRADE="$grade"
 
 # The slice first, because the top's run takes each slice's power and its
 # verdict from the slice's own run: side by side, the top found neither.

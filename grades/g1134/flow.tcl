@@ -1,19 +1,7 @@
-# The slice keeps the released outline. The floorplan would otherwise size the
-# core from this grade's own synthesis, which maps for the shorter cycle.
-proc grade_slice_outline {} {
-    set ::core_width 100.170
-    set ::core_height 70.740
-    set ::rows 262
-    set ::die_width [expr {$::core_width + 2 * $::margin}]
-    set ::die_height [expr {$::core_height + 2 * $::margin}]
-}
-
-# Routing took up to 33 ps from a stage's slack at release 1.0, so the tree
-# stage repairs setup with that much margin, in SLVT and by sizing.
-proc grade_cts {} {
-    set ::setup_margin 40
-}
-
-proc grade_route {} {
-    set ::setup_margin 20
+# each stage's settings of the grade, in a file of their own so that make redoes
+# only the stages whose settings changed
+foreach stage {floorplan cts route eco} {
+    if {[file exists grades/$::speed_grade/$stage.tcl]} {
+        source grades/$::speed_grade/$stage.tcl
+    }
 }
