@@ -163,3 +163,94 @@ Second review
        parameters without loading them and sets ``CHAIN_DROP``, and the leader's
        engine does not start sending parameters.
      - bench runs ``swap`` and ``follower``
+
+Speed grade review
+==================
+
+The plan's section on the speed grade for 113.4375 GBd lanes (grade ``g1134``,
+881 ps) was reviewed in the same way before the grade was built. The grade's runs
+are recorded in ``runs/2026-12-21-grade-g1134.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan's last means merged two stages to free a register rank. The
+       second products and second sums use about 759 and 657 ps at 941 ps, so
+       merged, less one flop, they need about 1,314 ps against 853 ps.
+     - high
+     - The third means moves only a final select or compare into the head of the
+       next stage, at constant latency. No stages are merged, and there is no
+       13-cycle grade, because the locked testbench holds 12 cycles.
+     - the stage table of every tight stage, before (release 1.0's databases
+       timed at 881 ps) and after (runs G1 and G2, routed), with the worst path
+       of each stage, in the grade's record. The first two means closed every
+       stage, so the third was not used
+   * - S2
+     - The grade's configurations changed only the SDC and named the release 1.0
+       design files, whose ``period_ns`` of 0.941 is passed to the testbench and
+       the power run. Power and IR drop would be reported at 941 ps, or the power
+       run would fail against the SDC's period.
+     - medium
+     - The grade has its own design files with ``core_clk`` at 0.881 ns, and its
+       configurations name them.
+     - the grade's sign-off in run G2: bench, power and IR drop at 881 ps
+   * - S3
+     - Both grades read every file under ``rtl/``, so an RTL change for the grade
+       would move release 1.0's timing beyond the record check's 2% or break its
+       ``make signoff``.
+     - medium
+     - An RTL change for a grade is a patch under ``grades/``, which make applies
+       to a copy in that grade's build folder. No patch was needed.
+     - run M11, a clean clone: g1063's synthesized and final netlists and DEFs
+       equal run M10's byte for byte, and make found every g1063 stage current at
+       the commit of run G2
+   * - S4
+     - The grades have the same cell, library and LEF, and Liberty views with
+       port arcs only. A 113.4375 GBd lane given the g1063 package passes its own
+       timing at 881 ps while every slice inside misses. The hand-off check took
+       the weight chain's period as 941 ps.
+     - medium
+     - The packaged Liberty views name the grade in the library name and give the
+       grade's period as the ``min_period`` of ``core_clk``. The hand-off check
+       takes the chain period from the grade, and compares the g1134 LEFs with
+       g1063's.
+     - the hand-off check of both packages, and ``make handoff-fault``, in which
+       the check fails on a copy of the package whose Liberty carries the other
+       grade's period
+   * - S5
+     - The lane advances each cluster's clock by its insertion delay, and the
+       top's ``sample_in`` hold at FF has +3.0 ps flat. A g1134 tree more than
+       3 ps later at FF than release 1.0's would break it in a lane balanced from
+       the g1063 views.
+     - medium
+     - The lane balances its tree from the grade's own views. The integration
+       manual gives the grade's insertion delays per corner, and the hand-off
+       check reports their difference from g1063's.
+     - the g1134 hand-off check report and the integration manual
+   * - S6
+     - SLVT in the first-sum cone can erode the slice's worst FF hold path,
+       ``sum1_q[11]`` to the scan input of ``window_q[0][350]``, which has +5.5 ps
+       at release 1.0.
+     - low
+     - Hold is repaired after every setup repair that can swap a threshold
+       voltage, at the tree and at global route. The slew repair on the routed
+       database only sizes up drivers of long wires, and hold is read again on
+       the extracted wires after it. The hold from ``sum1_q`` is reported at
+       every step.
+     - the stage tables of runs G1 and G2, and the g1134 slice's sign-off hold
+       at FF, aged and fresh
+   * - S7
+     - Placed and routed slacks were mixed in the plan. Routing took 33 ps from
+       the worst stage, and flat timing's path from a slice to ``scan_out`` falls
+       to about +2.9 ps at 881 ps.
+     - low
+     - Routed and flat figures are quoted. Placement comes first among the
+       means, and flat timing is an acceptance check of every g1134 build.
+     - ``make flat-timing`` in ``make signoff GRADE=g1134`` (run G2)

@@ -19,10 +19,13 @@ clock trees and are refreshed from that report.
 Views
 =====
 
-``make handoff`` writes the views of the cluster and of its slice to
-``build/handoff/``. The manifest in the same folder names the commit, the corners,
-the derates that each view carries and the memories left to the integrator, and
-gives a SHA-1 sum for every file.
+Each speed grade has a package of its own. ``make handoff`` writes the views of
+the cluster and of its slice for the 941 ps grade to ``build/handoff_g1063/``, and
+``make handoff GRADE=g1134`` those of the 881 ps grade to
+``build/g1134/handoff_g1134/``. The manifest in the same folder names the grade and
+its ``core_clk`` period, the commit, the corners, the derates that each view
+carries and the memories left to the integrator, and gives a SHA-1 sum for every
+file. The file names are the same in both packages, because the cell names are.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +50,13 @@ gives a SHA-1 sum for every file.
      - each mode's constraints written out flat, for the cluster's own netlist
    * - ``nne_slice.*``
      - the same views of the slice, for timing across the hierarchy
+
+The two grades have the same LEF, and their Liberty views carry only port arcs, so
+each Liberty view names its grade in its library name (``nne_cluster_g1134_SS``, for
+example) and gives the grade's period as the ``min_period`` of ``core_clk`` (941 ps
+or 881 ps). A lane timed at 881 ps with the g1063 views therefore reports a
+minimum-period violation of -60 ps on each cluster's ``core_clk`` pin
+(``report_check_types -min_period`` in OpenSTA).
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). Aging is not a corner. It is carried by the late cell derate of the aged
@@ -526,16 +536,23 @@ Rebuilding the views
 ====================
 
 ``make handoff`` brings the views and flat mode constraints of both levels up to
-date, gathers them into ``build/handoff/``, writes the manifest and then checks the
-package as the receiving team would read it (``scripts/check_handoff.py``). The
+date, gathers them into the grade's package folder, writes the manifest and then
+checks the package as the receiving team would read it (``scripts/check_handoff.py``). The
 check compares the ports of the LEF, the netlist, the three Liberty views and the
 four SDC files of each level, confirms that the SDC files name no file or path of
 the build machine, verifies the checksums, lists the cells that the GDS references
 without defining, and runs one OpenSTA session per level, mode and corner, besides
-the black-box and insertion-delay sessions. Its report
-(``build/handoff_check/report.txt``) and the manifest are the sources of every
-figure marked as from the current build, and the check fails on any finding.
-``THREADS`` sets how many sessions run at once.
+the black-box and insertion-delay sessions. It also requires each Liberty view's
+library name and ``min_period`` to match the grade, and takes the weight chain's
+period from the grade. For g1134 it compares both LEFs with those of the g1063
+package (outline, pins, layers and shapes, obstruction layers), which must
+therefore be built first, and reports the difference of every insertion delay
+from g1063's. Its report (``build/handoff_check_g1063/report.txt``, or
+``build/g1134/handoff_check_g1134/report.txt``) and the manifest are the sources
+of every figure marked as from the current build, and the check fails on any
+finding. ``THREADS`` sets how many sessions run at once. ``make handoff-fault``
+runs the check on a copy of the package in which one Liberty view carries the
+other grade's period, and passes only if the check fails on exactly that view.
 
 ``make signoff`` runs ``make handoff`` as its first step, which builds both levels
 from RTL to GDS wherever an input has changed, and then runs both levels' sign-off

@@ -382,6 +382,79 @@ proc pin_stacks {kind object net} {
     return $stacks
 }
 
+# A tree cell whose trunk pin has no free stack, under a crossing of supply
+# straps for example, moves along its row to the nearest free sites where the
+# pin has one. Steps of two sites keep the access points on the M1 tracks.
+proc shift_for_stack {iterm net} {
+    global block dbu
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set row_box ""
+    foreach row [$block getRows] {
+        set candidate [$row getBBox]
+        if {[$candidate yMin] == [$box yMin] && [$candidate xMin] <= $x && $x < [$candidate xMax]} {
+            set row_box $candidate
+            set site [[$row getSite] getWidth]
+        }
+    }
+    if {$row_box eq ""} {
+        return 0
+    }
+
+    # cells, halos and blockages of the row within reach
+    set reach [expr {80 * $site + $width}]
+    set bounds {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        set halo [$other getHalo]
+        if {$halo eq "NULL"} {
+            lappend bounds [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+        } else {
+            lappend bounds [list [expr {[$other_box xMin] - [$halo xMin]}] [expr {[$other_box yMin] - [$halo yMin]}] \
+                [expr {[$other_box xMax] + [$halo xMax]}] [expr {[$other_box yMax] + [$halo yMax]}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set other_box [$blockage getBBox]
+        lappend bounds [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+    }
+    set taken {}
+    foreach other $bounds {
+        lassign $other left bottom right top
+        if {$top <= [$box yMin] || $bottom >= [$box yMax]} continue
+        if {$right < $x - $reach || $left > $x + $reach} continue
+        lappend taken [list $left $right]
+    }
+
+    for {set step 2} {$step <= 80} {incr step 2} {
+        foreach nx [list [expr {$x + $step * $site}] [expr {$x - $step * $site}]] {
+            if {$nx < [$row_box xMin] || $nx + $width > [$row_box xMax]} continue
+            set free 1
+            foreach span $taken {
+                lassign $span left right
+                if {$nx < $right && $left < $nx + $width} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            $inst setLocation $nx $y
+            if {[llength [pin_stacks iterm $iterm $net]]} {
+                puts "trunk: [$inst getName] moved [format %+.3f [expr {($nx - $x) / double($dbu)}]] um for a stack at its pin [[$iterm getMTerm] getName]"
+                return 1
+            }
+        }
+    }
+    $inst setLocation $x $y
+    return 0
+}
+
 # points in the lower layer's terms: fixed is its track, run the coordinate along it
 proc point {fixed run} {
     if {[direction $::lower] eq "V"} {
@@ -536,6 +609,7 @@ foreach net [$block getNets] {
 
 set laid 0
 set failed {}
+set moved {}
 set relaxed_nets {}
 set report {}
 foreach net [$block getNets] {
@@ -547,6 +621,10 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         set pin [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
         set choices [pin_stacks iterm $iterm $name]
+        if {![llength $choices] && [shift_for_stack $iterm $name]} {
+            set choices [pin_stacks iterm $iterm $name]
+            lappend moved [join [lrange $pin 1 end] /]
+        }
         if {![llength $choices]} {
             lappend missing [join [lrange $pin 1 end] /]
         }
@@ -640,6 +718,7 @@ set reports $out/reports
 file mkdir $reports
 set channel [open $reports/trunk.txt w]
 puts $channel "$laid trunk nets laid on $lower and $upper, [llength $relaxed_nets] of them at the layers' own spacing"
+puts $channel "[llength $moved] tree cells moved for a stack: [join $moved { }]"
 foreach line $report {
     puts $channel $line
 }
