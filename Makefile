@@ -11,7 +11,7 @@ else
 BUILD := build/$(GRADE)
 endif
 grade_flow := $(wildcard grades/$(GRADE)/flow.tcl)
-grade_stage = $(wildcard grades/$(GRADE)/$(1).tcl)
+grade_stage = $(wildcard grades/$(GRADE)/$(1)*.tcl)
 rtl_patch := $(wildcard grades/$(GRADE)/rtl.patch)
 RTL := $(if $(rtl_patch),$(BUILD)/rtl,rtl)
 export GRADE BUILD RTL

@@ -80,8 +80,14 @@ if {[file exists $retry_file]} {
     set destroyed [read -nonewline $channel]
     close $channel
 }
-if {[llength $lifted]} {
-    fix_leaf_nets $out/leaf_wires.txt $lifted
+
+# a grade's own repair of the routed database, whose nets the same detailed route takes
+set repaired_nets 0
+grade_step eco
+if {[llength $lifted] || $repaired_nets} {
+    if {[llength $lifted]} {
+        fix_leaf_nets $out/leaf_wires.txt $lifted
+    }
     foreach name $destroyed {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -115,7 +121,6 @@ if {[llength $lifted]} {
     puts $channel "detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
     close $channel
 }
-grade_step eco
 write_db $out/7_eco.odb
 
 # timing on the extracted wires of the final route

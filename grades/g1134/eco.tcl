@@ -1,36 +1,18 @@
 # A data pin within 5% of the slew limit on the extracted wires gets a stronger
-# driver, and the nets of every cell that legalization moves are routed again.
-# In the first build of this grade the estimate at global route had left a
-# 74 um read-data wire to an east pin at 80.08 ps.
+# driver, and the nets of every cell that legalization moves lose their wires,
+# which the stage's one detailed route lays again. In the first build of this
+# grade the estimate at global route had left a 74 um read-data wire to an east
+# pin at 80.08 ps. The slews are read in a session of their own: a second
+# detailed route in this session dropped the clock trunks, because the router
+# keeps the design it first read, and after an extraction it broke every net
+# whose wire the extractor had reordered.
 proc grade_eco {} {
-    global out kit corners
+    global out
     set block [ord::get_db_block]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $out/7_eco_slew.spef
-    foreach corner $corners {
-        read_spef -corner $corner $out/7_eco_slew.spef
-    }
-
-    # pins over 95% of the limit, the clock's own limit aside
-    set limit [expr {0.95 * $::long_life::data_limit_ps}]
-    set_max_transition $limit [current_design]
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 2
-    set text [sta::redirect_string_end]
-    set_max_transition $::long_life::data_limit_ps [current_design]
-    set drivers {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} continue
-        set net [get_nets -of_objects $pin]
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            lappend drivers [get_full_name [get_cells -of_objects $driver]]
-        }
-    }
-    set drivers [lsort -unique $drivers]
-    puts "grade_eco: [llength $drivers] drivers of pins over [format %.1f $limit] ps: $drivers"
+    exec openroad -no_init -exit grades/$::speed_grade/eco_slew.tcl > $out/logs/eco_slew.log 2>@1
+    set channel [open $out/slew_drivers.txt r]
+    set drivers [read -nonewline $channel]
+    close $channel
     if {![llength $drivers]} return
 
     # next size of the same buffer or inverter, in the same threshold voltage
@@ -82,8 +64,8 @@ proc grade_eco {} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route -output_drc $out/reports/eco_slew_drc.rpt -verbose 1
+    set ::repaired_nets [dict size $nets]
     set channel [open $out/reports/eco.txt a]
-    puts $channel "slew repair: [llength $drivers] drivers resized ([join $drivers { }]), [dict size $nets] nets routed again, [drt::detailed_route_num_drvs] violations"
+    puts $channel "slew repair: [llength $drivers] drivers resized ([join $drivers { }]), [dict size $nets] nets to route again"
     close $channel
 }
