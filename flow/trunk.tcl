@@ -607,12 +607,50 @@ foreach net [$block getNets] {
     }
 }
 
+# A pin that finds no stack before any net is laid is blocked by the supply
+# grid or a macro, so its cell moves now, while every tree cell may still move.
+set moved {}
+foreach net [$block getNets] {
+    if {![is_trunk $net]} continue
+    foreach iterm [$net getITerms] {
+        if {[llength [pin_stacks iterm $iterm [$net getName]]]} continue
+        if {![shift_for_stack $iterm [$net getName]]} continue
+        lappend moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other getNet] eq "NULL" || ![is_trunk [$other getNet]]} continue
+            foreach point [$other getPrefAccessPoints] {
+                if {[[$point getLayer] getName] ne "M1"} continue
+                lassign [place_point [$other getInst] {*}[$point getPoint]] x y
+                steps_add [list [list via $first_via $x $y]] [[$other getNet] getName]
+            }
+        }
+    }
+}
+
+# Nets that found no stack in an earlier session of the stage are laid first,
+# before a neighbouring pin's stack can take their room.
+set first {}
+if {[file exists $out/trunk_first.txt]} {
+    set channel [open $out/trunk_first.txt r]
+    set first [read -nonewline $channel]
+    close $channel
+}
+set order {}
+foreach name $first {
+    lappend order [$block findNet $name]
+}
+foreach net [$block getNets] {
+    if {[$net getName] ni $first} {
+        lappend order $net
+    }
+}
+
 set laid 0
 set failed {}
-set moved {}
+set unstacked {}
 set relaxed_nets {}
 set report {}
-foreach net [$block getNets] {
+foreach net $order {
     if {![is_trunk $net]} continue
     set name [$net getName]
     set stacks {}
@@ -641,6 +679,7 @@ foreach net [$block getNets] {
     }
     if {[llength $missing]} {
         lappend failed "$name: no stack at [join $missing {, }]"
+        lappend unstacked $name
         continue
     }
 
@@ -730,6 +769,13 @@ puts "trunk: $laid nets laid, [llength $relaxed_nets] at single spacing ([join $
 if {[llength $failed]} {
     foreach line $failed {
         puts "trunk: $line"
+    }
+    if {[llength $unstacked] == [llength $failed] && [llength [lsort -unique [concat $first $unstacked]]] > [llength $first]} {
+        set channel [open $out/trunk_first.txt w]
+        puts $channel [lsort -unique [concat $first $unstacked]]
+        close $channel
+        puts "trunk: [join $unstacked {, }] go first in the next session"
+        exit 3
     }
     error "trunk: [llength $failed] trunk nets could not be laid"
 }

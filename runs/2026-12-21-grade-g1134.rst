@@ -140,9 +140,16 @@ moved one more cell and routed nine nets again, with no violation and no pin ove
 - The repair ran its own detailed route after the ECO's, in the same session.
   The router keeps the design it read first, so that second route dropped the
   wires of all 56 clock trunk nets of the slice: the final DEF had no wire on
-  them and the final SPEF lacked those 56 nets (31,215 nets against 31,271). The
+  them and the final SPEF lacked those 56 nets (31,215 nets against 31,271),
+  which had also raised the ECO's own setup figure from +29.8 to +33.3 ps. The
   repair now runs before the ECO's only detailed route, which takes its nets as
-  well (``flow/eco.tcl``).
+  well (``flow/eco.tcl``). A first scratch run of that order, on G2's routed
+  slice, stopped in the detailed route with ``checkConnectivity`` breaks on 480
+  nets and a segmentation fault, because the repair's extraction in the same
+  session had reordered the wires. The slews are now read in a session of their
+  own (``grades/g1134/eco_slew.tcl``), and a second scratch run resized the same
+  four drivers, routed with 0 violations, kept every trunk wire and wrote all
+  31,271 nets to the SPEF, with setup +29.8 ps and hold +7.1 ps.
 - The top's trunk stage stopped::
 
       trunk: clknet_4_6__leaf_engine_clk: no stack at clkbuf_leaf_99_engine_clk/A

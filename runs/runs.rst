@@ -247,8 +247,43 @@ tree and routing exist, so those columns read "not run".
      - 0; drc windows 80 of 88 (slice) and 320 of 384 (top) over both builds, 0 judged markers
      - as M6
      - `Release 1.0`_
+   * - G1
+     - afb7cbe
+     - nne_slice
+     - grade g1134 (881 ps), first build through the views: placement, tree repair with a 40 ps margin (SLVT and sizing), routing and ECO; sign-off's electrical check alone failed, on one slew of 80.09 ps
+     - +29.8 (routed, at 881 ps)
+     - 0
+     - +7.1 (flow, FF)
+     - 0
+     - 0
+     - 31,267 cells, SLVT 0.9%
+     - `Grade g1134`_
+   * - M11
+     - afb7cbe
+     - both
+     - g1063 from a clean clone after the grade was added: ``make signoff`` repeats M10 (netlists and DEFs byte for byte, every sign-off figure and flat timing equal), SIGNOFF PASS at both levels, 12 steps passed
+     - +15.6 (flat), +15.7 (slice), +75.8 (top)
+     - 0
+     - +3.0 (flat), +5.5 (slice), +3.8 (top)
+     - 0
+     - 0
+     - as M10
+     - `Release 1.1`_
+   * - G2
+     - 1e6f8ca
+     - both
+     - grade g1134 with the slew repair: the slice's ECO dropped the wires of its 56 clock trunks (a second detailed route in one session), and the top's trunk stage stopped on a pin with no via stack; stopped
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 (slice)
+     - as G1
+     - `Grade g1134`_
 
 .. _Sizing: 2026-12-20-sizing.rst
+.. _Grade g1134: 2026-12-21-grade-g1134.rst
+.. _Release 1.1: 2026-12-21-release-1.1.rst
 .. _Placement: 2026-12-20-placement.rst
 .. _Routing: 2026-12-20-slice-route.rst
 .. _Top routing: 2026-12-20-top-route.rst

@@ -158,12 +158,16 @@ and pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (also `bash .ci/run`): model tests, vector and design-description checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice through placement with its checks, and `signoff run --early` at both levels |
+| `make ci` | the test command (also `bash .ci/run`): model tests, vector and design-description checks, the lane bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice through placement with its checks, `signoff run --early` at both levels, and for g1134 `--only lock,design` on both configurations and `--early` on both synthesized netlists |
 | `make place` | both levels from RTL through placement, a database after every stage in `build/<level>/` |
 | `make slice-finish slice-views` | the slice's clock tree, laid clock trunks, routing with the leaf nets routed first, the routing ECO, fill, GDS, and its LEF and SS, TT and FF Liberty views |
 | `make cluster-finish` | the same stages for the top, through fill and GDS |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and flat SDC per mode, with a manifest; then the package check (`scripts/check_handoff.py`), which reads the package as the receiving team would and fails on a port mismatch, an SDC that names a file, or any unlisted warning |
+| `make handoff` | the hand-off views of both levels in the grade's package, `build/handoff_g1063/` or `build/g1134/handoff_g1134/`: GDS, LEF, Liberty per corner (library name and `core_clk` minimum period of the grade), netlist, SPEF and flat SDC per mode, with a manifest; then the package check (`scripts/check_handoff.py`), which reads the package as the receiving team would and fails on a port mismatch, an SDC that names a file, a view of another grade, or any unlisted warning; for g1134 it compares the LEFs with g1063's package, which must be built first, and reports the insertion delays' differences |
+| `make handoff-fault` | the package check on a copy whose Liberty view carries the other grade's period, which must fail on exactly that view |
 | `make signoff` | both levels rebuilt to GDS, both whole sign-off runs and every own check below; one line a step in `build/signoff_all/summary.txt` |
+| `make signoff GRADE=g1134` | the same for the 881 ps grade, in `build/g1134/`, with `signoff/nne_slice_g1134.toml` and `signoff/nne_cluster_g1134.toml`; every target below takes `GRADE` |
+| `make slice-stage-table STAGE=routed` | the worst setup path into each pipeline stage, the hold from `sum1_q`, the SLVT share and the clock latency of a placed, tree or routed level (`STAGE=placed`, `cts` or `routed`; `cluster-stage-table` for the top) |
+| `bash tests/run_lane_chain.sh` | a leader and three followers of the RTL in Verilator with registers added on the weight chain, programmed by the swap-delay rule of the integration notes; one run with a wrong delay must fail |
 | `make flat-timing` | the whole cluster timed flat in OpenSTA from both levels' final netlists and parasitics, one session per mode and corner; fails on any unconstrained endpoint or unclocked register |
 | `make level-report` | utilization of the slice, the spine and the channel, channel width, SLVT share, each mode's derates, and the static IR drop of both levels per rail against 2.5% |
 | `make slice-check`, `make cluster-check` | the floorplan and scan targets on the placed databases |
@@ -185,9 +189,10 @@ the content of its inputs changes.
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `slice/`, `top/`, `models/` (memory and clock-gate models, simulation only) |
 | `tb/` | the cluster testbench |
 | `model/` | reference model, channel, training, vector generator |
-| `tests/` | model tests, generated vectors, the four-state bench |
-| `constraints/` | SDC by level and mode |
+| `tests/` | model tests, generated vectors, the four-state bench, the lane bench of the weight chain |
+| `constraints/` | SDC by level and mode, and the `core_clk` period of each speed grade |
+| `grades/` | a speed grade's own flow settings, by stage |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `signoff/` | sign-off configurations and the locked limits |
+| `signoff/` | sign-off configurations of both grades and the locked limits |
 | `scripts/` | the project's own checks and small utilities |
 | `runs/` | runs table, run records, report excerpts and pictures |
