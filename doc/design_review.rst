@@ -189,9 +189,9 @@ are recorded in ``runs/2026-12-21-grade-g1134.rst``.
        next stage, at constant latency. No stages are merged, and there is no
        13-cycle grade, because the locked testbench holds 12 cycles.
      - the stage table of every tight stage, before (release 1.0's databases
-       timed at 881 ps) and after (runs G1 and G2, routed), with the worst path
-       of each stage, in the grade's record. The first two means closed every
-       stage, so the third was not used
+       timed at 881 ps) and after (runs G1 and G4, placed, tree and routed), with
+       the worst path of each stage, in the grade's record. The first two means
+       closed every stage, so the third was not used
    * - S2
      - The grade's configurations changed only the SDC and named the release 1.0
        design files, whose ``period_ns`` of 0.941 is passed to the testbench and
@@ -200,7 +200,7 @@ are recorded in ``runs/2026-12-21-grade-g1134.rst``.
      - medium
      - The grade has its own design files with ``core_clk`` at 0.881 ns, and its
        configurations name them.
-     - the grade's sign-off in run G2: bench, power and IR drop at 881 ps
+     - the grade's sign-off in run G4: bench, power and IR drop at 881 ps
    * - S3
      - Both grades read every file under ``rtl/``, so an RTL change for the grade
        would move release 1.0's timing beyond the record check's 2% or break its
@@ -208,9 +208,8 @@ are recorded in ``runs/2026-12-21-grade-g1134.rst``.
      - medium
      - An RTL change for a grade is a patch under ``grades/``, which make applies
        to a copy in that grade's build folder. No patch was needed.
-     - run M11, a clean clone: g1063's synthesized and final netlists and DEFs
-       equal run M10's byte for byte, and make found every g1063 stage current at
-       the commit of run G2
+     - runs M11 and M13, clean clones: g1063's synthesized and final netlists
+       and DEFs equal run M10's byte for byte
    * - S4
      - The grades have the same cell, library and LEF, and Liberty views with
        port arcs only. A 113.4375 GBd lane given the g1063 package passes its own
@@ -244,7 +243,7 @@ are recorded in ``runs/2026-12-21-grade-g1134.rst``.
        database only sizes up drivers of long wires, and hold is read again on
        the extracted wires after it. The hold from ``sum1_q`` is reported at
        every step.
-     - the stage tables of runs G1 and G2, and the g1134 slice's sign-off hold
+     - the stage tables of runs G1 and G4, and the g1134 slice's sign-off hold
        at FF, aged and fresh
    * - S7
      - Placed and routed slacks were mixed in the plan. Routing took 33 ps from
@@ -253,4 +252,4 @@ are recorded in ``runs/2026-12-21-grade-g1134.rst``.
      - low
      - Routed and flat figures are quoted. Placement comes first among the
        means, and flat timing is an acceptance check of every g1134 build.
-     - ``make flat-timing`` in ``make signoff GRADE=g1134`` (run G2)
+     - ``make flat-timing`` in ``make signoff GRADE=g1134`` (run G4)

@@ -8,11 +8,14 @@ and registers are given in the Crinoid-NNE interface, and its floorplan, clockin
 and budgets in the Crinoid-NNE plan. This manual gives what chip integration needs
 beyond those.
 
-Figures marked as from the current build come from run M10, the Release 1.0 build
-of commit 09552c4 from a clean clone, which repeated the layouts and figures of
-run M9 (commit 5ced727, the same flow), and are taken from the report of its
-hand-off check (`Rebuilding the views`_) and from the manifest of its package. The
-check passed. In that build the clock trunks of both levels are laid by script
+The cluster comes in two speed grades, ``g1063`` (941 ps) and ``g1134`` (881 ps),
+with the same function, pins, outline and power grid. The sections below describe
+g1063, and `Speed grade g1134`_ gives what differs for the other grade. Figures
+of g1063 marked as from the current build come from run M13, the Release 1.1
+build of g1063 from a clean clone, which repeated the layouts and figures of run
+M10 (Release 1.0, commit 09552c4), and are taken from the report of its hand-off
+check (`Rebuilding the views`_) and from the manifest of its package. The check
+passed. In that build the clock trunks of both levels are laid by script
 (Crinoid-NNE plan, Clocking). The figures change with every rebuild of the
 clock trees and are refreshed from that report.
 
@@ -531,6 +534,115 @@ so their layouts must be merged under those names before tape-out. Every path
 through them rests on the typical view with the memory derate, and every figure
 of such a path is an estimate until views at SS and FF exist and the paths are
 timed again. No figure at the cluster's ports passes through a memory.
+
+Speed grade g1134
+=================
+
+The grade ``g1134`` is the cluster for 113.4375 GBd lanes. ``core_clk`` runs at
+1.134375 GHz, a period of 881 ps, in ``func`` and ``func_fresh``. Everything else
+is as in g1063: the pins and their layers, the outline, the power grid and its
+pins, ``hclk`` at 2.5 ns, scan shift at 10 ns, the port budgets in nanoseconds,
+the transition limits and the 12-cycle latency. Figures in this section come from
+run G4, the build of the grade in the same clean clone as run M13. The grade is
+not signed off: its layouts fail sign-off's routing, DRC and LVS checks on three
+shorts and one corner spacing (README, What is closed and what is open), and its
+views are given here so that a lane can be planned with them.
+
+A lane uses one grade for all its clusters. Its timing must read the package of
+that grade, and its clock tree is balanced from that grade's views, because each
+grade builds its own trees. The insertion delays of g1134, without derate, rise
+and fall, and their difference from g1063's (g1134 less g1063) are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - clock
+     - min (ps)
+     - max (ps)
+     - min, from g1063 (ps)
+     - max, from g1063 (ps)
+   * - ``nne_cluster``
+     - SS
+     - ``core_clk``
+     - 212.5 / 231.8
+     - 251.2 / 274.0
+     - +1.8 / +1.5
+     - -2.0 / -2.5
+   * - ``nne_cluster``
+     - SS
+     - ``hclk``
+     - 61.6 / 67.5
+     - 69.4 / 74.8
+     - +0.1 / +0.1
+     - +0.7 / +0.7
+   * - ``nne_cluster``
+     - TT
+     - ``core_clk``
+     - 158.4 / 167.3
+     - 194.8 / 205.3
+     - +1.1 / +0.9
+     - -1.6 / -1.9
+   * - ``nne_cluster``
+     - TT
+     - ``hclk``
+     - 46.2 / 48.5
+     - 52.0 / 54.2
+     - +0.0 / +0.0
+     - +0.6 / +0.7
+   * - ``nne_cluster``
+     - FF
+     - ``core_clk``
+     - 127.4 / 131.6
+     - 162.3 / 167.8
+     - +0.5 / +0.6
+     - -1.0 / -1.3
+   * - ``nne_cluster``
+     - FF
+     - ``hclk``
+     - 37.6 / 38.5
+     - 42.4 / 43.4
+     - +0.0 / +0.0
+     - +0.6 / +0.6
+
+The weight chain between two g1134 clusters, with the same clock arrival at both
+clock pins, no wire and no derate, at 881 ps with 28 ps of setup and 8 ps of hold
+uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock to output (ps)
+     - setup (ps)
+     - hold (ps)
+     - setup slack (ps)
+     - hold slack (ps)
+   * - SS
+     - 344.2 to 373.4
+     - -77.2
+     - 120.0
+     - 556.8
+     - 216.1
+   * - TT
+     - 252.5 to 272.7
+     - -67.9
+     - 98.5
+     - 648.3
+     - 146.0
+   * - FF
+     - 200.2 to 215.6
+     - -60.2
+     - 87.5
+     - 697.7
+     - 104.7
+
+The cluster draws 115.7 mW in the sign-off power run at 881 ps, against 110.0 mW
+for g1063, of which each slice draws 25.9 mW (24.6 mW). The static IR drop sums
+to 1.75% on ``VDD`` and 1.60% on ``VSS`` (``make level-report``), inside the 2.5%
+and inside each level's share. Both figures are estimates, for the reasons given
+in `Power`_.
 
 Rebuilding the views
 ====================

@@ -1035,6 +1035,31 @@ configuration (``signoff/nne_slice.toml``, ``signoff/nne_cluster.toml``). The ha
 to chip integration is GDS, LEF, netlist, Liberty, SPEF and I/O constraints of the
 top.
 
+Speed grades
+============
+
+The design is built in two speed grades, which differ only in the period of
+``core_clk`` in ``func`` and ``func_fresh``: ``g1063`` at 941 ps for 106.25 GBd
+lanes, and ``g1134`` at 881 ps for 113.4375 GBd lanes. ``GRADE`` selects the
+grade in make (g1063 by default). The constraints take the period from
+``constraints/grade.tcl``, synthesis maps against it, and each grade other than
+g1063 builds in ``build/GRADE/`` with its own design files, its own sign-off
+configurations and its own hand-off package. A grade's own flow settings lie in
+``grades/GRADE/``, one file per stage, and a stage's digest includes its file, so
+that g1063's stages do not depend on them. An RTL change for a grade would be a
+patch there, which make applies to a copy in the grade's build folder.
+
+At 881 ps a stage has (881 - 28) / 1.092 = 781 ps of nominal SS delay, 55 ps
+less than at 941 ps. The grade is closed by three means, in this order:
+placement at the grade's period, SLVT and sizing in the repair after the clock
+tree within 32% of each level's cells, and only if a stage is still short, a
+final select or compare moved into the head of the next stage at constant
+latency. g1134 keeps the released slice outline, repairs setup after the tree with
+a margin of 40 ps and at global route with 20 ps, because routing took up to 37
+ps from a stage at release 1.0, and its ECO sizes up the driver of any data pin
+within 5% of the slew limit on the extracted wires. It closed with the first two
+means.
+
 Timing budget summary
 =====================
 

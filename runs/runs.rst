@@ -280,6 +280,50 @@ tree and routing exist, so those columns read "not run".
      - 0 (slice)
      - as G1
      - `Grade g1134`_
+   * - G3
+     - 62b2aab
+     - both
+     - grade g1134 from a clean clone: the slice as in G1 with the slew repair (electrical and slack pass at 881 ps), the top's trunk stage stopped on a pin whose stack the cell's own input trunk had taken
+     - +29.8 (slice, at 881 ps)
+     - 0
+     - +7.1 (slice)
+     - 0
+     - 0 (slice)
+     - as G1
+     - `Grade g1134`_
+   * - M12
+     - 62b2aab
+     - both
+     - g1063 beside G3, stopped once 91497e9 changed the trunk stage; its netlists, DEFs and pictures equal M10's byte for byte, and its slice gave SIGNOFF PASS
+     - as M10
+     - 0
+     - as M10
+     - 0
+     - 0
+     - as M10
+     - `Release 1.1`_
+   * - G4
+     - 91497e9
+     - both
+     - grade g1134, the Release 1.1 build of the grade: ``make signoff GRADE=g1134`` built both levels to GDS (the top's trunk stage in two sessions), timing met at 881 ps at both levels and flat, package check and its fault test, trunk report, flat timing and level report pass; sign-off fails on routing, drc and lvs (leaf-wire shorts) at both levels, on the missing record rows, and at the top on levels
+     - +29.8 (flat), +29.8 (slice), +42.6 (top)
+     - 0
+     - +7.1 (flat), +7.1 (slice), +8.1 (top)
+     - 0
+     - 3 shorts and 1 corner spacing (routing), 1 M3.S.6 marker (slice drc)
+     - slice 31,267 cells (SLVT 0.9%), top 14,006 (0.3%)
+     - `Grade g1134`_
+   * - M13
+     - 91497e9
+     - both
+     - g1063, the Release 1.1 build of the grade: ``make signoff`` repeats M10 (netlists, DEFs and pictures byte for byte, every sign-off figure, flat timing and level report equal), SIGNOFF PASS at both levels, 13 steps passed including the package check's fault test
+     - +15.6 (flat), +15.7 (slice), +75.8 (top)
+     - 0
+     - +3.0 (flat), +5.5 (slice), +3.8 (top)
+     - 0
+     - 0
+     - as M10
+     - `Release 1.1`_
 
 .. _Sizing: 2026-12-20-sizing.rst
 .. _Grade g1134: 2026-12-21-grade-g1134.rst
@@ -293,9 +337,11 @@ tree and routing exist, so those columns read "not run".
 .. _make signoff M6: 2026-12-21-make-signoff-m6.rst
 .. _Release 1.0: 2026-12-21-release-1.0.rst
 
-Report excerpts and layout pictures of run M10 (Release 1.0, the same pictures as M9) are in
-``runs/reports/`` and ``runs/img/`` (placement, clock tree and routing of each
-level); excerpts of earlier runs stand in the history. The trunk report's cause
+Report excerpts and layout pictures of run M10 (Release 1.0, the same pictures as
+M9 and M13) are in ``runs/reports/`` and ``runs/img/`` (placement, clock tree and
+routing of each level), and those of grade g1134 (run G4) in
+``runs/reports/g1134/`` and ``runs/img/g1134/``; excerpts of earlier runs stand
+in the history. The trunk report's cause
 and the first two attempts at a fix are in `Clock trunks`_, the third and fourth
 in `Clock trunks laid`_.
 

@@ -8,80 +8,130 @@ records for a decision-directed weight-update engine, and passes new weight sets
 to the lane's other clusters over a 24-bit weight chain. It is built on ASAP7 for
 1.0625 GHz at SS (0.63 V, 100 C) with a ten-year aging derate, in two levels: the
 slice `nne_slice`, hardened once and placed four times, and the top `nne_cluster`.
+It comes in two speed grades of one design, `g1063` (941 ps, for 106.25 GBd lanes)
+and `g1134` (881 ps, for 113.4375 GBd lanes, `make signoff GRADE=g1134`), with the
+same function, latency, pins, outline and limits; only the period of `core_clk`
+differs.
 
 ![nne_cluster after routing](runs/img/nne_cluster_route.png)
 
-The picture is the routed top: the four slices in the quadrants (R0, MX, MY,
-R180), the spine with `u_batch` (north) and `u_weights` (south), and the channel
-between the north and south slices with the sample pins at its west mouth and the
-soft outputs at its east mouth.
+The picture is the routed top of g1063: the four slices in the quadrants (R0, MX,
+MY, R180), the spine with `u_batch` (north) and `u_weights` (south), and the
+channel between the north and south slices with the sample pins at its west mouth
+and the soft outputs at its east mouth. The routed top of g1134, which has the
+same floorplan, is below.
+
+![nne_cluster of grade g1134 after routing](runs/img/g1134/nne_cluster_route.png)
 
 ## Status
 
-Release 1.0 is commit 09552c4, built from a clean clone in run M10
-(`runs/2026-12-21-release-1.0.rst`). `make signoff THREADS=8` rebuilt both levels to
-GDS and the hand-off package (HANDOFF CHECK PASS) and gave SIGNOFF PASS at both
-levels, `signoff run signoff/nne_slice.toml` (29 checks passed) and
-`signoff run signoff/nne_cluster.toml` (30 passed), with the locked limits
-compared. `make handoff`, run on its own after it, rebuilt nothing, wrote the
-package again and passed its check. `signoff run --release`, which applies the
-release bars, gave SIGNOFF PASS at both levels on the same build. Every own check
-of `make signoff` passed: the floorplan targets, the scan shift of every chain, the
-four-state run, the trunk report of both levels, flat timing and the level report.
+Release 1.1 is the build of commit 91497e9: two speed grades built side by side
+in one clean clone of it (`runs/2026-12-21-release-1.1.rst`). Every figure below
+comes from those runs, M13 and G4, unless a row names another run. The commits
+after 91497e9 change only documents, records, `runs/signoff.csv` and
+`signoff/pending`.
 
-Run M10 repeats run M9, a clean clone of commit 5ced727 with the same flow:
-netlists and DEFs byte for byte, GDS geometry equal, SPEF equal but for the date
-line, the layout pictures byte for byte, and every sign-off figure equal. Sign-off's
-DRC was run again with other seeds on the layouts of both runs, and their windows
-are counted together (figures below). Every figure below comes from run M10
-unless its row names another run. The commits after 09552c4 change only
-documents and records. CI (`bash .ci/run`, the test command) passed on a fresh
-clone of commit 987a765, which carries these figures, with an empty HOME: 11
-passed, 0 failed.
+- **g1063 (941 ps), run M13: signed off.** `make signoff THREADS=8` rebuilt
+  release 1.0 exactly: the synthesized and final netlists, the DEFs and the layout
+  pictures of both levels equal those of run M10 byte for byte, and every sign-off
+  figure, the flat-timing summary and the level report are M10's. SIGNOFF PASS at
+  both levels (29 and 30 checks, the locked limits compared), HANDOFF CHECK PASS
+  on the grade's package, the package check seen to fail on a view with the other
+  grade's period, and every own check passed (13 of 13 steps).
+- **g1134 (881 ps), run G4: built to GDS and timed, not signed off.** `make
+  signoff GRADE=g1134 THREADS=8` built both levels to GDS with the grade's own
+  placement, repair margins and slew repair. Timing is met with the grade's period
+  at both levels and flat (slice setup +29.8 ps, hold +7.1 ps; top +42.6 / +8.1 ps;
+  flat +29.8 / +7.1 ps), the `period_ns` goal of 0.881 passes, and the hand-off
+  check, its fault test, flat timing, the trunk report and the level report pass.
+  Sign-off fails at both levels on routing, DRC and LVS: one M2 short and one M3
+  corner spacing in the slice and two M2 shorts at the top, each between a clock
+  leaf wire laid as FIXED wire and a pin's via under it, which the detailed router
+  did not mark. These misses stand in `signoff/pending` after three attempts, so
+  both g1134 configurations give SIGNOFF OPEN, and the grade is not released.
 
-The design is signed off by the specification's rule: both levels give SIGNOFF
-PASS, with the release bars too, every own check passes, and `signoff/pending`
-is empty. This is the first build in which the clock trunks are laid by script
-at both levels (`runs/2026-12-21-trunks-laid.rst`), so the trunk report, which
-failed in runs M6 and M7 with the router's trunks, is clean.
+The flow changes that the grade needed (a grade's build folder and period, the
+ECO stage's order, the trunk stage's moves and retries) take no effect in g1063,
+which is why its layouts did not move. Its hand-off package did change: each
+Liberty view now names its grade in the library name and gives the grade's period
+as the `min_period` of `core_clk`, and the package lies in
+`build/handoff_g1063/`. Release 1.0 (commit 09552c4, run M10) is
+described in `runs/2026-12-21-release-1.0.rst`.
 
-To rebuild the release, run `make signoff THREADS=8` in a clean clone (107
-minutes on 15 cores in run M10): it builds both levels to GDS, writes the hand-off
-package to `build/handoff/` with its check, and runs both sign-off runs and every
-own check. `make handoff` alone builds the package and checks it. The `Use`
+To rebuild the release, run `make signoff THREADS=8` and
+`make signoff GRADE=g1134 THREADS=8` in a clean clone. They may run side by side,
+but g1134's package check compares its views with g1063's package, which the
+first writes about 35 minutes in. Each builds both levels to GDS and its hand-off
+package with its check, and runs both sign-off runs and every own check. The `Use`
 table below lists the other targets.
 
 ## Targets and results
 
 Figures of paths through the SRAMs rest on their typical-only timing views and
-are estimates.
+are estimates. Both grades are held to the same limits, the period of `core_clk`
+aside.
+
+### Grade g1063 (941 ps)
+
+Every figure below equals that of run M10 (release 1.0), which run M13 repeated.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
-| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload`, sign-off of both levels, M10 |
-| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M10 |
-| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps | slice sign-off, M10 |
-| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps | slice sign-off, M10 |
-| top setup, every mode and corner | +75.8 ps | top sign-off, M10 |
-| top hold, every mode and corner | +3.8 ps | top sign-off, M10 |
-| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +3.0 ps; no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M10 |
-| max transition 80 ps data, 50 ps clock | met at both levels | sign-off of both levels, M10 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M10 |
-| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); DRC windows drawn with the default draw and seeds 2 to 15 on the layouts of M9 and M10 (the same): 80 of the slice's 88 windows and 320 of the top's 384, no judged marker | sign-off of both levels and `--only drc --seed N`, M9 and M10 |
-| outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M10 |
-| placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +79.4 ps | placement reports of both levels, M10 |
-| about 24,000 cells per slice | 25,962 (HIDDEN1 = 3); the plan gives the reason | slice sign-off, M10 |
-| about 14,000 cells in the top | 10,750; the plan gives the reason | top sign-off, M10 |
-| utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M10 |
-| top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M10 |
-| SLVT at most 32% of each level's cells | slice 0.1%, top 0.1% | `make level-report`, M10 |
-| aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M10 |
-| scan chains at most 1,000 flops | slice 792 max, top 561 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M10 |
-| no unknown control output after reset | passes | `make fourstate`, M10 |
-| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | CI and sign-off, M10 |
-| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | CI and sign-off, M10 |
-| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice, 36 and 215 at the top, every trunk laid by script | `make slice-trunks`, `make cluster-trunks`, M10 |
-| hand-off package reads back cleanly | one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M10 |
+| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload`, sign-off of both levels, M13 |
+| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M13 |
+| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps | slice sign-off, M13 |
+| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps | slice sign-off, M13 |
+| top setup, every mode and corner | +75.8 ps | top sign-off, M13 |
+| top hold, every mode and corner | +3.8 ps | top sign-off, M13 |
+| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +3.0 ps; no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M13 |
+| max transition 80 ps data, 50 ps clock | met at both levels | sign-off of both levels, M13 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M13 |
+| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); DRC windows drawn with the default draw and seeds 2 to 15 on the layouts of M9 and M10 (the same): 80 of the slice's 88 windows and 320 of the top's 384, no judged marker | sign-off of both levels and `--only drc --seed N`, M9 and M10; the default draw again in M13 |
+| outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M13 |
+| placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +79.4 ps | placement reports of both levels, M13 |
+| about 24,000 cells per slice | 25,962 (HIDDEN1 = 3); the plan gives the reason | slice sign-off, M13 |
+| about 14,000 cells in the top | 10,750; the plan gives the reason | top sign-off, M13 |
+| utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M13 |
+| top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M13 |
+| SLVT at most 32% of each level's cells | slice 0.1%, top 0.1% | `make level-report`, M13 |
+| aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M13 |
+| scan chains at most 1,000 flops | slice 792 max, top 561 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M13 |
+| no unknown control output after reset | passes | `make fourstate`, M13 |
+| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | CI and sign-off, M13 |
+| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | CI and sign-off, M13 |
+| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice, 36 and 215 at the top, every trunk laid by script | `make slice-trunks`, `make cluster-trunks`, M13 |
+| hand-off package reads back cleanly | one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M13 |
+
+### Grade g1134 (881 ps)
+
+From run G4 unless the row names another run. Setup figures are at 881 ps.
+
+| target (the specification's limit) | measured | run |
+|---|---|---|
+| `core_clk` period at most 0.881 ns in `func` and `func_fresh` (the grade's goal) | 0.881 ns, goal passes at both levels | sign-off of both levels, G4 |
+| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload` at 881 ps, sign-off of both levels, G4 |
+| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | the locked bench at 881 ps, G4 |
+| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +29.8 ps (`shift1_q` to `act1_q`) | slice sign-off, G4 |
+| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +7.1 ps; from `sum1_q` +11.7 ps (+5.5 ps in g1063) | slice sign-off and `make slice-stage-table`, G4 |
+| top setup, every mode and corner | +42.6 ps | top sign-off, G4 |
+| top hold, every mode and corner | +8.1 ps; `sample_in` at FF +13.0 ps at the top alone | top sign-off and `make cluster-stage-table`, G4 |
+| whole cluster timed flat, every mode at SS and FF | setup +29.8 ps (slice to `scan_out` +33.7 ps), hold +7.1 ps; no unconstrained endpoint or unclocked register | `make flat-timing`, G4 |
+| max transition 80 ps data, 50 ps clock | met at both levels, after the slew repair resized four slice drivers | sign-off of both levels, G4 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report`, G4 |
+| power | slice 25.94 mW, cluster 115.72 mW (g1063: 24.59 and 109.97), estimates through the SRAMs | sign-off of both levels, G4 |
+| DRC and LVS | **not met**: one M3 corner spacing (M3.S.6) in the slice, seen four times at the top, and LVS shorts, one in the slice and one at the top, from the clock leaf wires (see below); default draw only | sign-off of both levels, G4 |
+| routing | **not met**: one M2 short and one M3 corner spacing in the slice, two M2 shorts at the top | sign-off of both levels, G4 |
+| outline, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, the outline of g1063, both goals pass | sign-off of both levels, G4 |
+| SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.3%, the cluster with its slices 0.9% | `make level-report`, G4 |
+| clock skew and insertion delay | slice skew 14.3 ps at SS in sign-off; the cluster's insertion delay per corner within 2.5 ps of g1063's (integration notes) | sign-off and the package check, G4 |
+| scan chains at most 1,000 flops | every chain shifts at both levels | `make slice-scan-sim`, `make cluster-scan-sim`, G4 |
+| no unknown control output after reset | passes | `make fourstate`, G4 |
+| line and branch coverage at least 90% | passes at both levels (the RTL and the bench of g1063) | sign-off of both levels, G4 |
+| mutants caught | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 (the grade's own draw; one control survivor, below) | sign-off of both levels, G4 |
+| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels | `make slice-trunks`, `make cluster-trunks`, G4 |
+| hand-off package reads back cleanly, and tells the grades apart | HANDOFF CHECK PASS: LEFs equal to g1063's, library names and `min_period` of the grade, chain period 881 ps; the check fails on a view with g1063's period | `make handoff`, `make handoff-fault`, G4 |
+
+![nne_slice of grade g1134 after routing](runs/img/g1134/nne_slice_route.png)
 
 ## Power feed
 
@@ -112,37 +162,63 @@ locked goals on `die_area_um2` in both levels' limits, and both pass:
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the integration
-notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the
-bit-exact reference model and its vectors (`model/`, `tests/cases/`), the whole
-RTL at full size, frozen, the testbench (eleven runs), the constraints of both
-levels in all four modes, the flow of both levels from RTL to GDS with the clock
-trunks laid by script, the hand-off views with their package check, both levels'
-sign-off runs with the outline goals and with the release bars, the trunk report
-at both levels, flat timing with every endpoint timed in every mode, the IR-drop
-sum of both levels per rail, the release record, and CI (model tests, vector and
-design checks, bench, mutants and coverage at both levels, the slice through
-placement with its checks, early sign-off at both levels).
+Closed for both grades: the specification (`doc/interface.rst`, `doc/plan.rst`),
+the integration notes (`doc/integration.rst`), the review table
+(`doc/design_review.rst`, with the speed grade's findings S1 to S7), the bit-exact
+reference model and its vectors (`model/`, `tests/cases/`), the whole RTL at full
+size, frozen, the testbench (eleven runs, locked) and the lane bench of the weight
+chain, the constraints of both levels in all four modes with each grade's period,
+the flow of both levels from RTL to GDS with the clock trunks laid by script, the
+hand-off views with their package check, flat timing, the trunk report, the
+level report, the release record, and CI.
 
-Open, and weaknesses that stand without failing a check:
+Closed for g1063: both levels' sign-off with the outline goals and with the
+release bars, and the IR-drop sum per rail.
+
+Closed for g1134: timing at 881 ps at both levels and flat, with the first two of
+the plan's means (placement at the grade's period, and SLVT and sizing in the
+repair after the tree) and no RTL change; the grade's period goal; the IR-drop sum
+per rail; the package check against g1063's views.
+
+Open for g1134, and why it is not signed off:
+
+- Routing, DRC and LVS fail at both levels (rows in `signoff/pending`, so both
+  configurations give SIGNOFF OPEN and `--release` was not run for them). In the
+  slice the ECO lays the two clock leaf nets that the main route had lifted above
+  M4 as FIXED wire from the leaf route, and at the top the leaf route's wires are
+  FIXED in the main route. Where such an M2 wire runs over a cell's pin, the
+  detailed router puts the pin's via on it without a marker of its own: one M2
+  short and one M3 corner spacing in the slice, two M2 shorts at the top. Routing
+  the 108 nets near those wires again cleared the corner spacing in a scratch run
+  but not the short, and a detailed route in a fresh session found nothing to
+  repair. Keeping other cells' pin tracks free in the leaf route, or moving such
+  a cell in the ECO, was not tried (`runs/2026-12-21-grade-g1134.rst`).
+- `runs/signoff.csv` holds the grade's figures from `--record` runs on the G4
+  build, which itself is not signed off.
+- The grade's own mutant draw left one control survivor at the top:
+  `u_engine.u_mac.enable` stuck at 1 as the condition that loads `control2_q`
+  (`rtl/top/nne_mac.sv`). The testbench is locked for both grades, so no test was
+  added, and whether the mutant is equivalent was not worked out.
+
+Open for both grades, and weaknesses that stand without failing a check:
 
 - The SRAM macros have typical views only and no layout in the kit, so they stream
   as outlines, every path through them is an estimate, and the power and IR-drop
   figures take their power from the specification. The integration notes say
   what this leaves for the lane's top to merge or re-time.
-- Sign-off's DRC runs on a sample of windows. With the default draw and seeds 2
-  to 15 on the layouts of runs M9 and M10, which are the same, it covered 80 of
-  the slice's 88 windows and 320 of the top's 384, with no judged marker; the
-  other 8 and 64 windows were not checked by it.
+- Sign-off's DRC runs on a sample of windows. For g1063, with the default draw and
+  seeds 2 to 15 on the layouts of runs M9 and M10, which M13 repeats, it covered 80
+  of the slice's 88 windows and 320 of the top's 384, with no judged marker; the
+  other 8 and 64 windows were not checked by it. g1134 had the default draw only.
 - One slice mutant survives: the first layer's compare of the shift with 15,
   its lowest bit stuck at 1, so that a shift of 14 also selects the shift by 15.
   By the specification's arithmetic a first-layer sum lies between -10,976 and
   +11,263 (nine products of 6-bit values and a 12-bit bias), so shifts by 14 and
   by 15 give the same value and no test can tell the mutant apart; sign-off
   reports it as surviving, not as proved equivalent.
-- Hold margins are small at the fast corner: +3.8 ps at the top's sign-off and
-  +3.0 ps in flat timing (`func` at FF), against 8 ps of hold uncertainty that
-  both already include.
+- Hold margins are small at the fast corner: for g1063 +3.8 ps at the top's
+  sign-off and +3.0 ps in flat timing (`func` at FF), for g1134 +8.1 ps and
+  +7.1 ps, against 8 ps of hold uncertainty that all of them already include.
 - LVS is sign-off's trace of the layout against the netlist, since the kit has
   no LVS deck.
 
