@@ -8,7 +8,9 @@ The grade ``g1134`` is the release 1.0 design with ``core_clk`` at 881 ps in
 files and sign-off configurations. Every stage slack below is setup in ``func`` at
 SS with OCV, aging and 28 ps uncertainty, from ``make slice-stage-table`` (the
 worst path into each pipeline stage, ``scripts/stage_table.tcl``). Routed figures
-are timed on the stage's extracted SPEF.
+are timed on the stage's extracted SPEF. The tables and the full worst path of
+every stage, before and after, are in ``runs/reports/g1134/`` (``m10_at_881_*``
+and ``g4_*``).
 
 Before: release 1.0 timed at 881 ps
 ===================================

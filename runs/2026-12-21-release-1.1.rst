@@ -67,7 +67,13 @@ A timing run of a one-cluster lane in OpenSTA with the g1063 package and
 ``core_clk`` at 881 ps reported ``u0/core_clk 881.00 941.00 -60.00 (VIOLATED)``
 with ``report_check_types -min_period``, and nothing at 941 ps.
 
-RELEASE_RUNS
+The release runs, which apply the release bars, on the same build::
+
+    signoff run signoff/nne_slice.toml --release     SIGNOFF PASS nne_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/nne_cluster.toml --release   SIGNOFF PASS nne_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both compared the locked limits (lock 3 of 3 under the release bars) and passed
+the record check against ``runs/signoff.csv`` as committed from release 1.0.
 
 Run G4: g1134
 =============
@@ -81,7 +87,24 @@ Both sign-off runs failed on routing, DRC and LVS, on the missing record rows, a
 at the top on the slice's verdict. The misses other than the record stand in
 ``signoff/pending``.
 
-RECORD_RUNS
+The ``--record`` runs on G4's build wrote the grade's rows into
+``runs/signoff.csv`` (14 figures of the slice, 15 of the top), which are committed
+with this record::
+
+    signoff run signoff/nne_slice_g1134.toml --record     SIGNOFF FAIL nne_slice_g1134: 25 passed; failed: routing, drc, lvs; not applicable: ..., record
+    signoff run signoff/nne_cluster_g1134.toml --record   SIGNOFF FAIL nne_cluster_g1134: 25 passed; failed: routing, drc, lvs, levels; not applicable: ..., record
+
+With those rows and the pending list of this release in the clone, the slice's
+plain run gave::
+
+    signoff run signoff/nne_slice_g1134.toml     SIGNOFF OPEN nne_slice_g1134 (not signed off): 26 passed; open: routing, drc, lvs
+
+and the top's, after it::
+
+    signoff run signoff/nne_cluster_g1134.toml   SIGNOFF OPEN nne_cluster_g1134 (not signed off): 26 passed; open: routing, drc, lvs, levels
+
+Both pass the period goal and the record check. Every miss is a pending row, so
+the grade is not signed off.
 
 Earlier runs of this release
 ============================

@@ -14,6 +14,21 @@ nne_cluster,setup_slack_ns,0.075753
 nne_cluster,synth_cells,10750
 nne_cluster,timed_endpoints,18166
 nne_cluster,wire_length_um,98462
+nne_cluster_g1134,bench_latency_cycles,12
+nne_cluster_g1134,bench_symbols_per_cycle,4
+nne_cluster_g1134,cell_area_um2,1833.14
+nne_cluster_g1134,core_area_um2,36579.1
+nne_cluster_g1134,die_area_um2,37003.5
+nne_cluster_g1134,excepted_endpoints,2948
+nne_cluster_g1134,exceptions,18
+nne_cluster_g1134,hold_slack_ns,0.008131
+nne_cluster_g1134,max_delays_ns,0.881
+nne_cluster_g1134,period_ns,0.881
+nne_cluster_g1134,power_mw,115.719
+nne_cluster_g1134,setup_slack_ns,0.042629
+nne_cluster_g1134,synth_cells,10750
+nne_cluster_g1134,timed_endpoints,18166
+nne_cluster_g1134,wire_length_um,98799.7
 nne_slice,bench_latency_cycles,12
 nne_slice,bench_symbols_per_cycle,4
 nne_slice,cell_area_um2,3994.09
@@ -28,3 +43,17 @@ nne_slice,setup_slack_ns,0.015671
 nne_slice,synth_cells,25962
 nne_slice,timed_endpoints,26136
 nne_slice,wire_length_um,141995
+nne_slice_g1134,bench_latency_cycles,12
+nne_slice_g1134,bench_symbols_per_cycle,4
+nne_slice_g1134,cell_area_um2,3999.73
+nne_slice_g1134,core_area_um2,7086.03
+nne_slice_g1134,die_area_um2,7271.77
+nne_slice_g1134,excepted_endpoints,0
+nne_slice_g1134,exceptions,8
+nne_slice_g1134,hold_slack_ns,0.007119
+nne_slice_g1134,period_ns,0.881
+nne_slice_g1134,power_mw,25.9363
+nne_slice_g1134,setup_slack_ns,0.029829
+nne_slice_g1134,synth_cells,25962
+nne_slice_g1134,timed_endpoints,26136
+nne_slice_g1134,wire_length_um,143389

@@ -37,7 +37,8 @@ after 91497e9 change only documents, records, `runs/signoff.csv` and
   figure, the flat-timing summary and the level report are M10's. SIGNOFF PASS at
   both levels (29 and 30 checks, the locked limits compared), HANDOFF CHECK PASS
   on the grade's package, the package check seen to fail on a view with the other
-  grade's period, and every own check passed (13 of 13 steps).
+  grade's period, and every own check passed (13 of 13 steps). `signoff run
+  --release` gave SIGNOFF PASS at both levels on the same build.
 - **g1134 (881 ps), run G4: built to GDS and timed, not signed off.** `make
   signoff GRADE=g1134 THREADS=8` built both levels to GDS with the grade's own
   placement, repair margins and slew repair. Timing is met with the grade's period
