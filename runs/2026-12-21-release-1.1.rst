@@ -106,6 +106,15 @@ and the top's, after it::
 Both pass the period goal and the record check. Every miss is a pending row, so
 the grade is not signed off.
 
+CI
+==
+
+``bash .ci/run`` on a fresh clone of commit 89e0f4a, with ``build/`` a link to an
+empty folder and an empty HOME (``env -i``), at THREADS=8: 17 passed, 0 failed,
+in 11.5 minutes. Besides release 1.0's steps it runs the lane bench of the weight
+chain, ``--only lock,design`` on both g1134 configurations, and ``--early`` on
+both g1134 synthesized netlists.
+
 Earlier runs of this release
 ============================
 

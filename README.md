@@ -29,7 +29,9 @@ Release 1.1 is the build of commit 91497e9: two speed grades built side by side
 in one clean clone of it (`runs/2026-12-21-release-1.1.rst`). Every figure below
 comes from those runs, M13 and G4, unless a row names another run. The commits
 after 91497e9 change only documents, records, `runs/signoff.csv` and
-`signoff/pending`.
+`signoff/pending`. CI (`bash .ci/run`, the test command) passed on a fresh clone
+of commit 89e0f4a, which carries these figures, with an empty HOME: 17 passed,
+0 failed, in 11.5 minutes.
 
 - **g1063 (941 ps), run M13: signed off.** `make signoff THREADS=8` rebuilt
   release 1.0 exactly: the synthesized and final netlists, the DEFs and the layout
