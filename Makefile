@@ -34,8 +34,8 @@ slice_place := $(BUILD)/nne_slice/stamps/place-$(call digest,$(common) flow/plac
 slice_abstract := $(BUILD)/nne_slice/stamps/abstract-$(call digest,$(common) flow/abstract.tcl,$(slice_place))
 slice_cts := $(BUILD)/nne_slice/stamps/cts-$(call digest,$(common) flow/cts.tcl $(call grade_stage,cts) $(slice_sdc),$(slice_place))
 slice_trunk := $(BUILD)/nne_slice/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(slice_cts))
-slice_route := $(BUILD)/nne_slice/stamps/route-$(call digest,$(common) flow/route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(call grade_stage,route) $(slice_sdc),$(slice_trunk))
-slice_eco := $(BUILD)/nne_slice/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(call grade_stage,eco) $(slice_sdc),$(slice_route))
+slice_route := $(BUILD)/nne_slice/stamps/route-$(call digest,$(common) flow/route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl flow/leaf_access.tcl $(call grade_stage,route) $(slice_sdc),$(slice_trunk))
+slice_eco := $(BUILD)/nne_slice/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl flow/leaf_access.tcl $(call grade_stage,eco) $(slice_sdc),$(slice_route))
 slice_finish := $(BUILD)/nne_slice/stamps/finish-$(call digest,$(common) flow/finish.tcl,$(slice_eco))
 slice_views := $(BUILD)/nne_slice/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_slice/views.sdc constraints/nne_slice/clocks.sdc,$(slice_finish))
 
@@ -51,8 +51,8 @@ cluster_place := $(BUILD)/nne_cluster/stamps/place-$(call digest,$(common) flow/
 # before a clean build makes them, and the next make would redo the top.
 cluster_cts := $(BUILD)/nne_cluster/stamps/cts-$(call digest,$(common) flow/top_cts.tcl $(call grade_stage,cts) $(cluster_sdc),$(cluster_place))
 cluster_trunk := $(BUILD)/nne_cluster/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(cluster_cts))
-cluster_route := $(BUILD)/nne_cluster/stamps/route-$(call digest,$(common) flow/top_route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl $(call grade_stage,route) $(cluster_sdc),$(cluster_trunk))
-cluster_eco := $(BUILD)/nne_cluster/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl $(call grade_stage,eco) $(cluster_sdc),$(cluster_route))
+cluster_route := $(BUILD)/nne_cluster/stamps/route-$(call digest,$(common) flow/top_route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl flow/leaf_access.tcl $(call grade_stage,route) $(cluster_sdc),$(cluster_trunk))
+cluster_eco := $(BUILD)/nne_cluster/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl flow/leaf_access.tcl $(call grade_stage,eco) $(cluster_sdc),$(cluster_route))
 cluster_finish := $(BUILD)/nne_cluster/stamps/finish-$(call digest,$(common) flow/top_finish.tcl,$(cluster_eco))
 cluster_views := $(BUILD)/nne_cluster/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_cluster/views.sdc constraints/nne_cluster/clocks.sdc constraints/nne_cluster/crossings.sdc,$(cluster_finish))
 

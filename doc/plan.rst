@@ -536,7 +536,25 @@ the cut spacing table). The leaf nets are also routed alone, on M2 to M4 only,
 and their wires are kept with the router's minimum-area patches. At the top
 those wires are laid and the other nets are routed around them. The slice, whose
 rows are fuller, is routed with its leaves free, and an ECO then replaces any
-leaf that left M2 to M4 by its leaf-only route and routes again around it. Each
+leaf that left M2 to M4 by its leaf-only route and routes again around it.
+
+The leaf session holds none of the other nets, and the detailed router lands a
+pin's via from M1 on a laid FIXED wire without a marker (two shorts at the top
+and one in the slice of run G4, where a leaf's M2 wire ran over a pin's only
+access). In the leaf session every other pin's access area, its M1 shapes grown
+by the M2 pad of the V1 via (14 nm across, 9 nm along), therefore blocks M2, and
+the router keeps the leaves at its M2 rules from those blockages. A leaf's own
+pin keeps the room that its own via needs: the pad plus 31 nm across, the
+end-to-end spacing of M2's end-of-line rule, and 18 nm along is cut out of any
+abutting pin's area, since two abutting pins share that room in any route. The
+leaf route, the top's route stage and the slice's ECO, each of which lays leaf
+wires, count the pins of other nets whose area lies within those margins of a
+leaf's M2 metal, and stop when the count is not zero. Blockages were preferred
+to the other two ways of keeping that access free. The other nets cannot stay
+unrouted in the session, because the detailed router routes every net it is
+given. Letting the main route rip up and re-lay a leaf would need a layer range
+for that net, which the detailed router does not have, and the slice's leaves
+left M2 to M4 in exactly that way. Each
 level reports that every trunk net lies only on its assigned layers and every
 leaf net on M2 to M4, and sign-off needs that report clean. The derates, the transition limits (80 ps on
 data, 50 ps on clocks) and the trunk layers are derived from the installed kit by

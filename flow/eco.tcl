@@ -86,7 +86,7 @@ set repaired_nets 0
 grade_step eco
 if {[llength $lifted] || $repaired_nets} {
     if {[llength $lifted]} {
-        fix_leaf_nets $out/leaf_wires.txt $lifted
+        fix_leaf_nets $out/leaf_wires.txt $reports/leaf_access_eco.txt $lifted
     }
     foreach name $destroyed {
         set net [$block findNet $name]

@@ -23,24 +23,46 @@ proc is_leaf {net} {
     return 0
 }
 
-# other nets leave this session, dont_touch or not
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
+# access areas of the other nets' pins, taken while those nets are here
+source flow/leaf_access.tcl
 set leaves {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
     if {[is_leaf $net]} {
         lappend leaves [$net getName]
+    }
+}
+if {![llength $leaves]} {
+    error "leaf route: no leaf clock nets"
+}
+set leaf_set [dict create]
+foreach name $leaves {
+    dict set leaf_set $name 1
+}
+set access_areas [pin_access_areas $leaf_set]
+
+# other nets leave this session, dont_touch or not
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $leaf_set [$net getName]]} {
         $net clearGuides
         continue
     }
     odb::dbNet_destroy $net
 }
-if {![llength $leaves]} {
-    error "leaf route: no leaf clock nets"
-}
 puts "leaf route: [llength $leaves] leaf nets routed alone on M2 to M4"
+
+# Their pins' access areas block M2, so that the router keeps the leaves at
+# M2 spacing from every via that the main route may land on those pins.
+set m2 [[[ord::get_db] getTech] findLayer M2]
+foreach area $access_areas {
+    lassign $area pin x1 y1 x2 y2
+    odb::dbObstruction_create $block $m2 $x1 $y1 $x2 $y2
+}
+puts "leaf route: [llength $access_areas] pin access areas of other nets block M2"
 
 set_routing_layers -signal M2-M4 -clock M2-M4
 global_route -verbose
@@ -82,7 +104,7 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 }
 
 # every piece of every leaf net, for the main route and the ECO
-set channel [open $out/leaf_wires.txt w]
+set pieces [dict create]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set patches 0
@@ -120,7 +142,7 @@ foreach name $leaves {
             }
             incr index 3
             lassign $corners x1 y1 x2 y2
-            puts $channel [list $name wire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+            dict lappend pieces $name [list wire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
             incr patches
         }
     }
@@ -137,12 +159,21 @@ foreach name $leaves {
                 if {$via eq "NULL"} {
                     error "leaf route: $name has a via that is not the kit's"
                 }
-                puts $channel [list $name via [$via getName] {*}$rectangle]
+                dict lappend pieces $name [list via [$via getName] {*}$rectangle]
             } else {
-                puts $channel [list $name wire [[$shape getTechLayer] getName] {*}$rectangle]
+                dict lappend pieces $name [list wire [[$shape getTechLayer] getName] {*}$rectangle]
             }
         }
     }
 }
-close $channel
 puts "leaf route: $patches patches kept with the leaf wires"
+
+file mkdir $out/reports
+check_leaf_access $access_areas $pieces $out/reports/leaf_access.txt
+set channel [open $out/leaf_wires.txt w]
+dict for {name list} $pieces {
+    foreach piece $list {
+        puts $channel [list $name {*}$piece]
+    }
+}
+close $channel

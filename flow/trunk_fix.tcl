@@ -65,7 +65,7 @@ proc trunk_rectangle {layer xa ya xb yb grow} {
 # The leaf nets routed alone by flow/leaf_route.tcl come back as FIXED wire,
 # all of them or those named: a piece of the layer's width as a centre line,
 # anything wider as a patch, and a via at the origin that its outline gives.
-proc fix_leaf_nets {file {only {}}} {
+proc fix_leaf_nets {file report {only {}}} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set channel [open $file r]
@@ -129,4 +129,19 @@ proc fix_leaf_nets {file {only {}}} {
         error "leaf fix: $fixed of the leaf nets asked for found in $file"
     }
     puts "leaf fix: $fixed leaf nets laid as FIXED wire"
+
+    # the leaf route saw the other leaves' pins as its own, so only other nets count
+    set leaf_set [dict create]
+    dict for {name list} $pieces {
+        dict set leaf_set $name 1
+    }
+    set laid [dict create]
+    dict for {name list} $pieces {
+        if {![llength $only] || $name in $only} {
+            dict set laid $name $list
+        }
+    }
+    source flow/leaf_access.tcl
+    file mkdir $::out/reports
+    check_leaf_access [pin_access_areas $leaf_set] $laid $report
 }
