@@ -53,7 +53,8 @@
     "files": [
       "tb/ahb_checker.sv",
       "tb/ahb_master.sv",
-      "tb/nne_cluster_tb.sv"
+      "tb/nne_cluster_tb.sv",
+      "tb/nne_stall_run.sv"
     ],
     "inc": [],
     "data": [
@@ -71,7 +72,8 @@
       "+test=core_reset",
       "+test=hreset",
       "+test=gate",
-      "+test=auto"
+      "+test=auto",
+      "+test=update_full +stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,7 +41,8 @@
       "rtl/top/nne_weights_port.sv",
       "tb/ahb_checker.sv",
       "tb/ahb_master.sv",
-      "tb/nne_cluster_tb.sv"
+      "tb/nne_cluster_tb.sv",
+      "tb/nne_stall_run.sv"
     ],
     "inc": [],
     "data": [
@@ -60,7 +61,8 @@
       "+test=core_reset",
       "+test=hreset",
       "+test=gate",
-      "+test=auto"
+      "+test=auto",
+      "+test=update_full +stall"
     ]
   },
   "spec": "doc/interface.rst",

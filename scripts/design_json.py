@@ -13,7 +13,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 PACKAGE = "rtl/common/nne_pkg.sv"
 GRADES = {"g1063": 0.941, "g1134": 0.881}
 RUNS = ["workload", "ahb", "update", "update_full", "leader", "follower",
-        "swap", "core_reset", "hreset", "gate", "auto"]
+        "swap", "core_reset", "hreset", "gate", "auto", "update_full +stall"]
 
 
 def listed(folder):
