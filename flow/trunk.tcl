@@ -639,6 +639,37 @@ set order {}
 foreach name $first {
     lappend order [$block findNet $name]
 }
+
+# A tree buffer's input and output stacks can each take the other's room,
+# whichever net goes first (clkbuf_2_1_0_core_clk_regs at the top of release
+# 1.2's g1063 failed at Y in one session and at A in the next). A pin that
+# found no stack in an earlier session therefore has the other trunk pins of
+# its cell keep a stack first, the nearest one that leaves it a stack too.
+set earlier_pins {}
+if {[file exists $out/trunk_pins.txt]} {
+    set channel [open $out/trunk_pins.txt r]
+    set earlier_pins [read -nonewline $channel]
+    close $channel
+}
+set failed_pins $earlier_pins
+foreach pin $earlier_pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getNet] getName]
+    foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getName] eq $name || ![is_trunk $other_net]} continue
+        foreach choice [pin_stacks iterm $other [$other_net getName]] {
+            set saved $index
+            steps_add [lindex $choice 0] [$other_net getName]
+            if {[llength [pin_stacks iterm $iterm $name]]} {
+                puts "trunk: [[$other getInst] getName]/[[$other getMTerm] getName] keeps a stack beside $pin"
+                break
+            }
+            set index $saved
+        }
+    }
+}
 foreach net [$block getNets] {
     if {[$net getName] ni $first} {
         lappend order $net
@@ -680,6 +711,7 @@ foreach net $order {
     if {[llength $missing]} {
         lappend failed "$name: no stack at [join $missing {, }]"
         lappend unstacked $name
+        lappend failed_pins {*}$missing
         continue
     }
 
@@ -770,9 +802,13 @@ if {[llength $failed]} {
     foreach line $failed {
         puts "trunk: $line"
     }
-    if {[llength $unstacked] == [llength $failed] && [llength [lsort -unique [concat $first $unstacked]]] > [llength $first]} {
+    if {[llength $unstacked] == [llength $failed] && ([llength [lsort -unique [concat $first $unstacked]]] > [llength $first]
+            || [llength [lsort -unique $failed_pins]] > [llength [lsort -unique $earlier_pins]])} {
         set channel [open $out/trunk_first.txt w]
         puts $channel [lsort -unique [concat $first $unstacked]]
+        close $channel
+        set channel [open $out/trunk_pins.txt w]
+        puts $channel [lsort -unique $failed_pins]
         close $channel
         puts "trunk: [join $unstacked {, }] go first in the next session"
         exit 3
