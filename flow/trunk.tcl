@@ -110,6 +110,18 @@ proc clearance {layer owner} {
 }
 set relaxed 0
 
+# Ahead of a line end, M4 and M5 below the trunk layers keep 74 nm from another
+# net: their end-of-line keep-out reaches 48 nm ahead and 24.25 nm aside, and
+# sign-off's routing check marked stacks of two trunk pins in abutting rows
+# 50 nm apart on M5 (run G5's top), where 74 nm had passed in every earlier build.
+proc end_gap {layer owner} {
+    set level [lsearch $::routing_layers $layer]
+    if {$owner in {supply strap} || $level < 3 || $level >= $::lower_index} {
+        return 0
+    }
+    return [expr {int(0.074 * $::dbu)}]
+}
+
 # V3 to V6 have no SPACING of their own, only the default of a LEF58 spacing
 # table (34 nm), which holds between cuts of one net as well as of two.
 set cut_clearance [dict create]
@@ -141,7 +153,16 @@ proc is_free {layer x1 y1 x2 y2 net} {
                 if {$owner eq $net && ([lsearch $::routing_layers $layer] >= 0
                         || [list $x1 $y1 $x2 $y2] eq [list $ox1 $oy1 $ox2 $oy2])} continue
                 set gap [clearance $layer $owner]
-                if {$x1 < $ox2 + $gap && $ox1 < $x2 + $gap && $y1 < $oy2 + $gap && $oy1 < $y2 + $gap} {
+                set gap_x $gap
+                set gap_y $gap
+                if {[end_gap $layer $owner] > $gap} {
+                    if {[direction $layer] eq "V"} {
+                        set gap_y [end_gap $layer $owner]
+                    } else {
+                        set gap_x [end_gap $layer $owner]
+                    }
+                }
+                if {$x1 < $ox2 + $gap_x && $ox1 < $x2 + $gap_x && $y1 < $oy2 + $gap_y && $oy1 < $y2 + $gap_y} {
                     return 0
                 }
             }
