@@ -406,7 +406,7 @@ proc pin_stacks {kind object net} {
 # A tree cell whose trunk pin has no free stack, under a crossing of supply
 # straps for example, moves along its row to the nearest free sites where the
 # pin has one. Steps of two sites keep the access points on the M1 tracks.
-proc shift_for_stack {iterm net} {
+proc shift_for_stack {iterm net {together 0}} {
     global block dbu
     set inst [$iterm getInst]
     if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
@@ -466,7 +466,7 @@ proc shift_for_stack {iterm net} {
             }
             if {!$free} continue
             $inst setLocation $nx $y
-            if {[llength [pin_stacks iterm $iterm $net]]} {
+            if {$together ? [keep_cell_stacks $iterm $net] : [llength [pin_stacks iterm $iterm $net]]} {
                 puts "trunk: [$inst getName] moved [format %+.3f [expr {($nx - $x) / double($dbu)}]] um for a stack at its pin [[$iterm getMTerm] getName]"
                 return 1
             }
@@ -610,6 +610,40 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# The other trunk pins of a pin's cell each keep the nearest stack that leaves
+# the pin a stack of its own; the index is left as it was when one cannot.
+proc keep_cell_stacks {iterm name} {
+    global index
+    set start $index
+    if {![llength [pin_stacks iterm $iterm $name]]} {
+        return 0
+    }
+    set kept {}
+    foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getName] eq $name || ![is_trunk $other_net]} continue
+        set found 0
+        foreach choice [pin_stacks iterm $other [$other_net getName]] {
+            set saved $index
+            steps_add [lindex $choice 0] [$other_net getName]
+            if {[llength [pin_stacks iterm $iterm $name]]} {
+                set found 1
+                lappend kept [[$other getInst] getName]/[[$other getMTerm] getName]
+                break
+            }
+            set index $saved
+        }
+        if {!$found} {
+            set index $start
+            return 0
+        }
+    }
+    foreach pin $kept {
+        puts "trunk: $pin keeps a stack beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return 1
+}
+
 # pin access points, as the detailed router will see the placed cells
 set_routing_layers -signal M2-$::max_signal_layer
 pin_access
@@ -666,6 +700,12 @@ foreach name $first {
 # 1.2's g1063 failed at Y in one session and at A in the next). A pin that
 # found no stack in an earlier session therefore has the other trunk pins of
 # its cell keep a stack first, the nearest one that leaves it a stack too.
+set moving_pins {}
+if {[file exists $out/trunk_moves.txt]} {
+    set channel [open $out/trunk_moves.txt r]
+    set moving_pins [read -nonewline $channel]
+    close $channel
+}
 set earlier_pins {}
 if {[file exists $out/trunk_pins.txt]} {
     set channel [open $out/trunk_pins.txt r]
@@ -677,17 +717,12 @@ foreach pin $earlier_pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set name [[$iterm getNet] getName]
-    foreach other [[$iterm getInst] getITerms] {
-        set other_net [$other getNet]
-        if {$other_net eq "NULL" || [$other_net getName] eq $name || ![is_trunk $other_net]} continue
-        foreach choice [pin_stacks iterm $other [$other_net getName]] {
-            set saved $index
-            steps_add [lindex $choice 0] [$other_net getName]
-            if {[llength [pin_stacks iterm $iterm $name]]} {
-                puts "trunk: [[$other getInst] getName]/[[$other getMTerm] getName] keeps a stack beside $pin"
-                break
-            }
-            set index $saved
+
+    # A pin that failed in two sessions finds no such pair where its cell
+    # stands, so the cell moves along its row to the nearest sites where it does.
+    if {![keep_cell_stacks $iterm $name] && $pin in $moving_pins} {
+        if {[shift_for_stack $iterm $name 1]} {
+            lappend moved $pin
         }
     }
 }
@@ -823,8 +858,19 @@ if {[llength $failed]} {
     foreach line $failed {
         puts "trunk: $line"
     }
+    set again {}
+    foreach pin [lrange $failed_pins [llength $earlier_pins] end] {
+        if {$pin in $earlier_pins && $pin ni $moving_pins} {
+            lappend again $pin
+        }
+    }
+    if {[llength $again]} {
+        set channel [open $out/trunk_moves.txt w]
+        puts $channel [lsort -unique [concat $moving_pins $again]]
+        close $channel
+    }
     if {[llength $unstacked] == [llength $failed] && ([llength [lsort -unique [concat $first $unstacked]]] > [llength $first]
-            || [llength [lsort -unique $failed_pins]] > [llength [lsort -unique $earlier_pins]])} {
+            || [llength [lsort -unique $failed_pins]] > [llength [lsort -unique $earlier_pins]] || [llength $again])} {
         set channel [open $out/trunk_first.txt w]
         puts $channel [lsort -unique [concat $first $unstacked]]
         close $channel
