@@ -3,6 +3,41 @@
 # wires (the router reads a via at the start of a junction path at the wrong
 # point). A special net would keep the router off its wires too, but its pins
 # get no access points, and the router's writer then stops.
+# A tooth that lies along another piece of its net on the same track adds no
+# metal, and the extractor leaves the stack below it apart from the net
+# (clknet_2_2_0_core_clk_regs in run G6's top), so it is left out.
+proc covered_pieces_dropped {steps} {
+    set kept {}
+    set index 0
+    foreach step $steps {
+        set covered 0
+        if {[lindex $step 0] eq "wire" && [lindex $step 6] == 0} {
+            lassign $step kind layer xa ya xb yb grow
+            set other_index 0
+            foreach other $steps {
+                if {$other_index != $index && [lindex $other 0] eq "wire" && [lindex $other 1] eq $layer} {
+                    lassign $other kind other_layer oxa oya oxb oyb other_grow
+                    set inside [expr {min($oxa, $oxb) <= min($xa, $xb) && max($oxa, $oxb) >= max($xa, $xb) &&
+                        min($oya, $oyb) <= min($ya, $yb) && max($oya, $oyb) >= max($ya, $yb) &&
+                        (($xa == $xb && $oxa == $oxb) || ($ya == $yb && $oya == $oyb))}]
+                    set same [expr {[list $oxa $oya $oxb $oyb] eq [list $xa $ya $xb $yb] ||
+                        [list $oxb $oyb $oxa $oya] eq [list $xa $ya $xb $yb]}]
+                    if {$inside && (!$same || $other_index < $index)} {
+                        set covered 1
+                        break
+                    }
+                }
+                incr other_index
+            }
+        }
+        if {!$covered} {
+            lappend kept $step
+        }
+        incr index
+    }
+    return $kept
+}
+
 proc fix_clock_trunks {} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -17,7 +52,7 @@ proc fix_clock_trunks {} {
         $net clearGuides
         set encoder [odb::dbWireEncoder]
         $encoder begin [odb::dbWire_create $net]
-        foreach step [$property getValue] {
+        foreach step [covered_pieces_dropped [$property getValue]] {
             if {[lindex $step 0] eq "via"} {
                 lassign $step kind name x y
                 set via [$tech findVia $name]
