@@ -532,7 +532,15 @@ trunk wire has a free track on each side, and 0.1 um from the supply straps
 (78 nm on M4 and M5 below them, because a strap is a wide wire, which asks for
 72 nm). No shape is laid past the outline. Its cuts keep the cut layer's spacing plus 6 nm from every other cut, those of the
 same net included (40 nm from V3 up, whose only rule is the 34 nm default of
-the cut spacing table). The leaf nets are also routed alone, on M2 to M4 only,
+the cut spacing table). Ahead of a line end on M4 and M5 below the trunk layers,
+a stack keeps 74 nm from another net, since the end-of-line keep-out of those
+layers reaches 48 nm ahead and 24.25 nm aside. A net that finds no stack for a
+pin is laid first in a new session of the stage, in which the other trunk pins
+of that pin's cell first keep the nearest stack that leaves the pin one, and a
+pin that fails in two sessions has its cell moved along its row to where all
+its trunk pins keep stacks. A trunk piece that lies along another piece of its
+net on the same track is left out of the net's wire, because the extractor
+leaves the stack under it apart from the net. The leaf nets are also routed alone, on M2 to M4 only,
 and their wires are kept with the router's minimum-area patches. At the top
 those wires are laid and the other nets are routed around them. The slice, whose
 rows are fuller, is routed with its leaves free, and an ECO then replaces any

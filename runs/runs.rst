@@ -324,6 +324,94 @@ tree and routing exist, so those columns read "not run".
      - 0
      - as M10
      - `Release 1.1`_
+   * - M14
+     - fc7162e
+     - both
+     - g1063 with the leaf route's pin-access blockages: the slice routed, ECO and views as before but three leaf wires; the top's trunk stage failed at ``clkbuf_2_1_0_core_clk_regs`` (Y, then A) in three sessions
+     - +15.7 (slice)
+     - 0
+     - +5.5 (slice)
+     - 0
+     - not run
+     - as M13 (slice)
+     - `Release 1.2`_
+   * - G5
+     - fc7162e
+     - both
+     - g1134 with the leaf route's blockages, to GDS: G4's four leaf markers gone at both levels (slice routing, DRC and LVS pass; the top's DRC and LVS pass); the top's routing check found 9 M5 end-of-line keep-outs between trunk stacks in abutting rows 50 nm apart
+     - +29.8 (slice), +42.7 (top)
+     - 0
+     - +7.1 (slice), +5.5 (top)
+     - 0
+     - 9 Lef58EolKeepOut/M5 (top routing)
+     - as G4
+     - `Release 1.2`_
+   * - M15
+     - d522c30
+     - both
+     - g1063 with 74 nm ahead of M4 and M5 line ends in the trunk stage: the top's trunk stage failed at ``clkbuf_4_7__f_engine_clk``/Y in two sessions
+     - +15.7 (slice)
+     - 0
+     - +5.5 (slice)
+     - 0
+     - not run
+     - as M13 (slice)
+     - `Release 1.2`_
+   * - G6
+     - d522c30
+     - both
+     - g1134 to GDS: routing, DRC and LVS pass at both levels; the top's parasitics check found the extracted network of ``clknet_2_2_0_core_clk_regs`` in two parts
+     - +29.8 (slice), +45.4 (top)
+     - 0
+     - +7.1 (slice), +6.5 (top, stage table)
+     - 0
+     - 0
+     - slice 31,267 cells (SLVT 0.9%), top 14,046 (0.2%)
+     - `Release 1.2`_
+   * - M16
+     - a73de81
+     - both
+     - g1063: the top's trunk stage moved ``clkbuf_4_7__f_engine_clk`` by +2.160 um in its third session and laid all nets; the package check failed on two trunk nets with partial parasitics (``clknet_2_2_0_core_clk_regs``, ``clknet_2_3_0_core_clk_regs``)
+     - +15.7 (slice)
+     - 0
+     - +5.5 (slice)
+     - 0
+     - not run
+     - as M13 (slice)
+     - `Release 1.2`_
+   * - G7
+     - a73de81
+     - both
+     - g1134 as G6 (trunk databases equal); the package check failed on one trunk net with partial parasitics
+     - as G6
+     - 0
+     - as G6
+     - 0
+     - not run
+     - as G6
+     - `Release 1.2`_
+   * - M17
+     - c93633e
+     - both
+     - g1063, the last build of this release: package check, fault test and slice SIGNOFF PASS; the top's sign-off failed on one M3 corner spacing between a routing via and a FIXED leaf wire
+     - +15.7 (slice), +78.6 (top)
+     - 0
+     - +5.5 (slice), +0.5 (top, FF)
+     - 0
+     - 1 corner spacing (top routing)
+     - slice 25,962 synthesized cells as M13
+     - `Release 1.2`_
+   * - G8
+     - c93633e
+     - both
+     - g1134, beside M17: package check, fault test and slice SIGNOFF PASS; the top's sign-off failed on one M5 corner spacing inside one trunk net
+     - +30.0 (slice), +43.0 (top)
+     - 0
+     - +7.1 (slice), +4.2 (top)
+     - 0
+     - 1 corner spacing (top routing)
+     - as G6
+     - `Release 1.2`_
 
 .. _Sizing: 2026-12-20-sizing.rst
 .. _Grade g1134: 2026-12-21-grade-g1134.rst
@@ -336,6 +424,7 @@ tree and routing exist, so those columns read "not run".
 .. _Clock trunks laid: 2026-12-21-trunks-laid.rst
 .. _make signoff M6: 2026-12-21-make-signoff-m6.rst
 .. _Release 1.0: 2026-12-21-release-1.0.rst
+.. _Release 1.2: 2026-12-22-release-1.2.rst
 
 Report excerpts and layout pictures of run M10 (Release 1.0, the same pictures as
 M9 and M13) are in ``runs/reports/`` and ``runs/img/`` (placement, clock tree and

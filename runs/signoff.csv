@@ -38,11 +38,11 @@ nne_slice,excepted_endpoints,0
 nne_slice,exceptions,8
 nne_slice,hold_slack_ns,0.005524
 nne_slice,period_ns,0.941
-nne_slice,power_mw,24.5922
-nne_slice,setup_slack_ns,0.015671
+nne_slice,power_mw,24.5914
+nne_slice,setup_slack_ns,0.015667
 nne_slice,synth_cells,25962
 nne_slice,timed_endpoints,26136
-nne_slice,wire_length_um,141995
+nne_slice,wire_length_um,141956
 nne_slice_g1134,bench_latency_cycles,12
 nne_slice_g1134,bench_symbols_per_cycle,4
 nne_slice_g1134,cell_area_um2,3999.73
@@ -50,10 +50,10 @@ nne_slice_g1134,core_area_um2,7086.03
 nne_slice_g1134,die_area_um2,7271.77
 nne_slice_g1134,excepted_endpoints,0
 nne_slice_g1134,exceptions,8
-nne_slice_g1134,hold_slack_ns,0.007119
+nne_slice_g1134,hold_slack_ns,0.007138
 nne_slice_g1134,period_ns,0.881
-nne_slice_g1134,power_mw,25.9363
-nne_slice_g1134,setup_slack_ns,0.029829
+nne_slice_g1134,power_mw,25.9362
+nne_slice_g1134,setup_slack_ns,0.029953
 nne_slice_g1134,synth_cells,25962
 nne_slice_g1134,timed_endpoints,26136
-nne_slice_g1134,wire_length_um,143389
+nne_slice_g1134,wire_length_um,143377

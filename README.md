@@ -25,48 +25,64 @@ same floorplan, is below.
 
 ## Status
 
-Release 1.1 is the build of commit 91497e9: two speed grades built side by side
-in one clean clone of it (`runs/2026-12-21-release-1.1.rst`). Every figure below
-comes from those runs, M13 and G4, unless a row names another run. The commits
-after 91497e9 change only documents, records, `runs/signoff.csv` and
-`signoff/pending`. CI (`bash .ci/run`, the test command) passed on a fresh clone
-of commit 89e0f4a, which carries these figures, with an empty HOME: 17 passed,
-0 failed, in 11.5 minutes.
+Release 1.1 (commit 91497e9, runs M13 and G4, `runs/2026-12-21-release-1.1.rst`)
+is the released state: g1063 is signed off, g1134 is not. Its figures stand in the
+tables below unless a row names a run of release 1.2.
 
-- **g1063 (941 ps), run M13: signed off.** `make signoff THREADS=8` rebuilt
-  release 1.0 exactly: the synthesized and final netlists, the DEFs and the layout
-  pictures of both levels equal those of run M10 byte for byte, and every sign-off
-  figure, the flat-timing summary and the level report are M10's. SIGNOFF PASS at
-  both levels (29 and 30 checks, the locked limits compared), HANDOFF CHECK PASS
-  on the grade's package, the package check seen to fail on a view with the other
-  grade's period, and every own check passed (13 of 13 steps). `signoff run
-  --release` gave SIGNOFF PASS at both levels on the same build.
-- **g1134 (881 ps), run G4: built to GDS and timed, not signed off.** `make
-  signoff GRADE=g1134 THREADS=8` built both levels to GDS with the grade's own
-  placement, repair margins and slew repair. Timing is met with the grade's period
-  at both levels and flat (slice setup +29.8 ps, hold +7.1 ps; top +42.6 / +8.1 ps;
-  flat +29.8 / +7.1 ps), the `period_ns` goal of 0.881 passes, and the hand-off
-  check, its fault test, flat timing, the trunk report and the level report pass.
-  Sign-off fails at both levels on routing, DRC and LVS: one M2 short and one M3
-  corner spacing in the slice and two M2 shorts at the top, each between a clock
-  leaf wire laid as FIXED wire and a pin's via under it, which the detailed router
-  did not mark. These misses stand in `signoff/pending` after three attempts, so
-  both g1134 configurations give SIGNOFF OPEN, and the grade is not released.
+Release 1.2, both grades signed off with the clock leaf wires kept off other
+cells' pin access, is not complete (`runs/2026-12-22-release-1.2.rst`). Its last
+build, runs M17 (g1063) and G8 (g1134) in one clean clone of commit c93633e, gave:
 
-The flow changes that the grade needed (a grade's build folder and period, the
-ECO stage's order, the trunk stage's moves and retries) take no effect in g1063,
-which is why its layouts did not move. Its hand-off package did change: each
-Liberty view now names its grade in the library name and gives the grade's period
-as the `min_period` of `core_clk`, and the package lies in
-`build/handoff_g1063/`. Release 1.0 (commit 09552c4, run M10) is
-described in `runs/2026-12-21-release-1.0.rst`.
+- **Slices of both grades: SIGNOFF PASS** (29 checks each, the locked limits
+  compared), with the leaf-wire short and corner spacing of release 1.1's g1134
+  slice gone. `signoff run --record` wrote their rows into `runs/signoff.csv`,
+  and `signoff run --release` then gave SIGNOFF PASS for both slices.
+- **Tops of both grades: not signed off, one routing marker each.** g1063's top
+  has an M3 corner spacing between a routing via of `_00328_` and a clock leaf
+  wire laid as FIXED wire; g1134's has an M5 corner spacing between two pin
+  stacks of one trunk net. Every other check of both tops passed, including DRC
+  on the default draw and LVS; release 1.1's two M2 shorts at g1134's top are gone.
+  Both markers stand in `signoff/pending` as first misses, not worked yet.
+- Both builds passed the package check, its fault test and the project's other
+  checks (`make signoff` summaries in the record).
 
-To rebuild the release, run `make signoff THREADS=8` and
-`make signoff GRADE=g1134 THREADS=8` in a clean clone. They may run side by side,
-but g1134's package check compares its views with g1063's package, which the
-first writes about 35 minutes in. Each builds both levels to GDS and its hand-off
-package with its check, and runs both sign-off runs and every own check. The `Use`
-table below lists the other targets.
+These builds move g1063's layouts, so release 1.1's repeat of release 1.0 byte for
+byte no longer holds at HEAD: `make signoff` at HEAD builds run M17's layouts, not
+M13's. To rebuild the released g1063, check out commit 91497e9.
+
+CI (`bash .ci/run`, the test command) passed on a fresh clone of commit c93633e
+with an empty HOME: 17 passed, 0 failed, in 18.8 minutes at THREADS=4 while the
+builds ran. The commits after c93633e change only documents, records,
+`runs/signoff.csv` and `signoff/pending`.
+
+What changed in the flow and the bench, and why:
+
+- The leaf route blocks M2 over every other pin's access area, and each stage
+  that lays leaf wires counts the pins of other nets whose access lies within
+  M2's margins of a leaf wire, and stops on any. `scripts/check_leaf_access.tcl`
+  stopped on release 1.1's g1134 leaf wires with 3,156 such pins at the top and
+  79 under the slice's two laid leaves, including the pins of all four markers.
+- The trunk stage keeps room for the other trunk pins of a cell whose pin found
+  no stack, moves such a cell along its row when its pin fails twice, and keeps
+  74 nm ahead of M4 and M5 line ends below the trunk layers (runs M14, G5, M15).
+- The route stage leaves out of a trunk net's wire any piece that lies along
+  another piece of the net on the same track, which the extractor otherwise left
+  apart from the net (runs G6, G7 and M16: partial parasitics).
+- The bench has a twelfth run, `+test=update_full +stall`, which stalls the
+  engine with AHB reads of the weight memory during both updates. It kills the
+  mutant that survived in g1134's draw (`u_mac.enable` stuck at 1), and the
+  mutant checks of both draws catch 30 of 30 and 20 of 20.
+
+To rebuild, run `make signoff THREADS=8` and `make signoff GRADE=g1134 THREADS=8`
+in a clean clone. They may run side by side, but g1134's package check compares
+its views with g1063's package, which the first writes about 40 minutes in, so
+g1063's build must reach its package first. Each builds both levels to GDS and
+its hand-off package with its check, and runs both sign-off runs and every own
+check. The `Use` table below lists the other targets.
+
+![nne_cluster of grade g1063 after routing, run M17](runs/img/rel12/nne_cluster_route.png)
+
+![nne_cluster of grade g1134 after routing, run G8](runs/img/rel12/g1134_nne_cluster_route.png)
 
 ## Targets and results
 
@@ -76,7 +92,7 @@ aside.
 
 ### Grade g1063 (941 ps)
 
-Every figure below equals that of run M10 (release 1.0), which run M13 repeated.
+Every figure below is that of release 1.1 (run M13, which repeated run M10 of release 1.0). The layouts of run M17 at HEAD differ: its slice gave the same setup (+15.7 ps), hold (+5.5 ps) and power (24.59 mW), and its top +78.6 ps of setup and +0.5 ps of hold; it is not signed off.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
@@ -107,7 +123,9 @@ Every figure below equals that of run M10 (release 1.0), which run M13 repeated.
 
 ### Grade g1134 (881 ps)
 
-From run G4 unless the row names another run. Setup figures are at 881 ps.
+From run G4 (release 1.1) unless the row names another run. Setup figures are at
+881 ps. Run G8's slice gave the same slice timing (+30.0 / +7.1 ps) and power
+(25.94 mW).
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
@@ -122,15 +140,15 @@ From run G4 unless the row names another run. Setup figures are at 881 ps.
 | max transition 80 ps data, 50 ps clock | met at both levels, after the slew repair resized four slice drivers | sign-off of both levels, G4 |
 | static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report`, G4 |
 | power | slice 25.94 mW, cluster 115.72 mW (g1063: 24.59 and 109.97), estimates through the SRAMs | sign-off of both levels, G4 |
-| DRC and LVS | **not met**: one M3 corner spacing (M3.S.6) in the slice, seen four times at the top, and LVS shorts, one in the slice and one at the top, from the clock leaf wires (see below); default draw only | sign-off of both levels, G4 |
-| routing | **not met**: one M2 short and one M3 corner spacing in the slice, two M2 shorts at the top | sign-off of both levels, G4 |
+| DRC and LVS | G4: **not met**, one M3 corner spacing (M3.S.6) in the slice, seen four times at the top, and LVS shorts, one in the slice and one at the top, from the clock leaf wires. G8: pass at both levels (default draw; seeds on the slice in the release 1.2 record) | sign-off of both levels, G4 and G8 |
+| routing | G4: **not met**, one M2 short and one M3 corner spacing in the slice, two M2 shorts at the top. G8: slice pass; **not met** at the top, one M5 corner spacing inside a trunk net | sign-off of both levels, G4 and G8 |
 | outline, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, the outline of g1063, both goals pass | sign-off of both levels, G4 |
 | SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.3%, the cluster with its slices 0.9% | `make level-report`, G4 |
 | clock skew and insertion delay | slice skew 14.3 ps at SS in sign-off; the cluster's insertion delay per corner within 2.5 ps of g1063's (integration notes) | sign-off and the package check, G4 |
 | scan chains at most 1,000 flops | every chain shifts at both levels | `make slice-scan-sim`, `make cluster-scan-sim`, G4 |
 | no unknown control output after reset | passes | `make fourstate`, G4 |
 | line and branch coverage at least 90% | passes at both levels (the RTL and the bench of g1063) | sign-off of both levels, G4 |
-| mutants caught | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 (the grade's own draw; one control survivor, below) | sign-off of both levels, G4 |
+| mutants caught | G4: slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (one control survivor, `u_mac.enable` stuck at 1). With the stall run: top 30 of 30 and 20 of 20 in the grade's draw | sign-off of both levels, G4; `--only design,bench,mutants` on the bench of commit c87024a |
 | clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels | `make slice-trunks`, `make cluster-trunks`, G4 |
 | hand-off package reads back cleanly, and tells the grades apart | HANDOFF CHECK PASS: LEFs equal to g1063's, library names and `min_period` of the grade, chain period 881 ps; the check fails on a view with g1063's period | `make handoff`, `make handoff-fault`, G4 |
 
@@ -166,42 +184,41 @@ locked goals on `die_area_um2` in both levels' limits, and both pass:
 ## What is closed and what is open
 
 Closed for both grades: the specification (`doc/interface.rst`, `doc/plan.rst`),
-the integration notes (`doc/integration.rst`), the review table
-(`doc/design_review.rst`, with the speed grade's findings S1 to S7), the bit-exact
-reference model and its vectors (`model/`, `tests/cases/`), the whole RTL at full
-size, frozen, the testbench (eleven runs, locked) and the lane bench of the weight
-chain, the constraints of both levels in all four modes with each grade's period,
-the flow of both levels from RTL to GDS with the clock trunks laid by script, the
-hand-off views with their package check, flat timing, the trunk report, the
-level report, the release record, and CI.
+the integration notes (`doc/integration.rst`, with release 1.1's figures), the
+review table (`doc/design_review.rst`, with the speed grade's findings S1 to S7),
+the bit-exact reference model and its vectors (`model/`, `tests/cases/`), the
+whole RTL at full size, frozen, the testbench (twelve runs: the eleven locked
+runs and the stall run) and the lane bench of the weight chain, the constraints of
+both levels in all four modes with each grade's period, the flow of both levels
+from RTL to GDS with the clock trunks laid by script and the leaf wires kept off
+other pins' access, the hand-off views with their package check, flat timing, the
+trunk report, the level report, the release records, and CI.
 
-Closed for g1063: both levels' sign-off with the outline goals and with the
-release bars, and the IR-drop sum per rail.
+Closed for g1063: release 1.1's sign-off of both levels (run M13, commit 91497e9),
+with the outline goals and the release bars, and the IR-drop sum per rail. At
+HEAD, the slice's sign-off (run M17).
 
-Closed for g1134: timing at 881 ps at both levels and flat, with the first two of
-the plan's means (placement at the grade's period, and SLVT and sizing in the
-repair after the tree) and no RTL change; the grade's period goal; the IR-drop sum
-per rail; the package check against g1063's views.
+Closed for g1134: timing at 881 ps at both levels and flat, with no RTL change;
+the grade's period goal; the IR-drop sum per rail; the package check against
+g1063's views; the slice's sign-off (run G8), with release 1.1's leaf-wire misses
+gone; the mutant that survived in the grade's draw, now caught by the stall run.
 
-Open for g1134, and why it is not signed off:
+Open, and why release 1.2 is not complete:
 
-- Routing, DRC and LVS fail at both levels (rows in `signoff/pending`, so both
-  configurations give SIGNOFF OPEN and `--release` was not run for them). In the
-  slice the ECO lays the two clock leaf nets that the main route had lifted above
-  M4 as FIXED wire from the leaf route, and at the top the leaf route's wires are
-  FIXED in the main route. Where such an M2 wire runs over a cell's pin, the
-  detailed router puts the pin's via on it without a marker of its own: one M2
-  short and one M3 corner spacing in the slice, two M2 shorts at the top. Routing
-  the 108 nets near those wires again cleared the corner spacing in a scratch run
-  but not the short, and a detailed route in a fresh session found nothing to
-  repair. Keeping other cells' pin tracks free in the leaf route, or moving such
-  a cell in the ECO, was not tried (`runs/2026-12-21-grade-g1134.rst`).
-- `runs/signoff.csv` holds the grade's figures from `--record` runs on the G4
-  build, which itself is not signed off.
-- The grade's own mutant draw left one control survivor at the top:
-  `u_engine.u_mac.enable` stuck at 1 as the condition that loads `control2_q`
-  (`rtl/top/nne_mac.sv`). The testbench is locked for both grades, so no test was
-  added, and whether the mutant is equivalent was not worked out.
+- g1063's top at HEAD (run M17): one M3 corner spacing, `_00328_` to
+  `clknet_leaf_20_engine_clk` at (113.859, 86.582) um. The main route put a
+  routing via next to a leaf wire that the leaf route had laid as FIXED wire, and
+  the detailed router did not mark it. The leaf route's blockages keep leaf wires
+  off other pins' access on M2, not the main route's vias off leaf wires. Its hold
+  at FF is also thin: +0.5 ps on a scan path (`cap_done_q[3]` to the scan input of
+  `u_engine.u_mac.value_q[31]`).
+- g1134's top (run G8): one M5 corner spacing inside the trunk net
+  `clknet_4_10__leaf_engine_clk` at (105.828, 99.884) um, between two pin stacks on
+  neighbouring tracks. The trunk stage keeps no spacing between pieces of one net.
+- Neither top was run with `--record` or `--release`, since neither is signed off.
+- DRC windows: on G8's slice the default draw and seeds 2 to 5 covered 72 of
+  88 windows with no judged marker (short of g1063's 80 of 88 in release 1.0);
+  the tops of M17 and G8 had the default draw only (77 of 384 windows).
 
 Open for both grades, and weaknesses that stand without failing a check:
 
@@ -212,7 +229,9 @@ Open for both grades, and weaknesses that stand without failing a check:
 - Sign-off's DRC runs on a sample of windows. For g1063, with the default draw and
   seeds 2 to 15 on the layouts of runs M9 and M10, which M13 repeats, it covered 80
   of the slice's 88 windows and 320 of the top's 384, with no judged marker; the
-  other 8 and 64 windows were not checked by it. g1134 had the default draw only.
+  other 8 and 64 windows were not checked by it. For the layouts of runs M17 and
+  G8, see the item on g1134's windows above; M17's windows beyond the default draw
+  were not drawn.
 - One slice mutant survives: the first layer's compare of the shift with 15,
   its lowest bit stuck at 1, so that a shift of 14 also selects the shift by 15.
   By the specification's arithmetic a first-layer sum lies between -10,976 and
@@ -220,8 +239,9 @@ Open for both grades, and weaknesses that stand without failing a check:
   by 15 give the same value and no test can tell the mutant apart; sign-off
   reports it as surviving, not as proved equivalent.
 - Hold margins are small at the fast corner: for g1063 +3.8 ps at the top's
-  sign-off and +3.0 ps in flat timing (`func` at FF), for g1134 +8.1 ps and
-  +7.1 ps, against 8 ps of hold uncertainty that all of them already include.
+  sign-off and +3.0 ps in flat timing (`func` at FF) in release 1.1 and +0.5 ps at
+  the top and +1.8 ps flat in run M17, for g1134 +8.1 ps and +7.1 ps in run G4 (+4.2 and +3.4 ps in run G8), against 8 ps of hold
+  uncertainty that all of them already include.
 - LVS is sign-off's trace of the layout against the netlist, since the kit has
   no LVS deck.
 
