@@ -171,7 +171,7 @@ route in the ECO, whose wires now avoid other pins, and its top is placed agains
 the slice's new views and lays every leaf from the leaf route.
 
 Runs M16 and G7: trunk nets in two parts
-=======================================
+========================================
 
 A clean clone of commit a73de81 built both grades. M16's top trunk stage moved
 ``clkbuf_4_7__f_engine_clk`` by +2.160 um in its third session and laid all 36
