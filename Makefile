@@ -33,9 +33,9 @@ slice_pdn := $(BUILD)/nne_slice/stamps/pdn-$(call digest,$(common) flow/pdn.tcl,
 slice_place := $(BUILD)/nne_slice/stamps/place-$(call digest,$(common) flow/place.tcl flow/scan_stitch.tcl $(slice_sdc),$(slice_pdn))
 slice_abstract := $(BUILD)/nne_slice/stamps/abstract-$(call digest,$(common) flow/abstract.tcl,$(slice_place))
 slice_cts := $(BUILD)/nne_slice/stamps/cts-$(call digest,$(common) flow/cts.tcl $(call grade_stage,cts) $(slice_sdc),$(slice_place))
-slice_trunk := $(BUILD)/nne_slice/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(slice_cts))
+slice_trunk := $(BUILD)/nne_slice/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_corners.tcl flow/trunk_fix.tcl,$(slice_cts))
 slice_route := $(BUILD)/nne_slice/stamps/route-$(call digest,$(common) flow/route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl flow/leaf_access.tcl $(call grade_stage,route) $(slice_sdc),$(slice_trunk))
-slice_eco := $(BUILD)/nne_slice/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl flow/leaf_access.tcl $(call grade_stage,eco) $(slice_sdc),$(slice_route))
+slice_eco := $(BUILD)/nne_slice/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/route_check.tcl flow/trunk_fix.tcl flow/leaf_access.tcl $(call grade_stage,eco) $(slice_sdc),$(slice_route))
 slice_finish := $(BUILD)/nne_slice/stamps/finish-$(call digest,$(common) flow/finish.tcl,$(slice_eco))
 slice_views := $(BUILD)/nne_slice/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_slice/views.sdc constraints/nne_slice/clocks.sdc,$(slice_finish))
 
@@ -50,9 +50,9 @@ cluster_place := $(BUILD)/nne_cluster/stamps/place-$(call digest,$(common) flow/
 # come before its floorplan. A digest of the generated files themselves would be taken
 # before a clean build makes them, and the next make would redo the top.
 cluster_cts := $(BUILD)/nne_cluster/stamps/cts-$(call digest,$(common) flow/top_cts.tcl $(call grade_stage,cts) $(cluster_sdc),$(cluster_place))
-cluster_trunk := $(BUILD)/nne_cluster/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_fix.tcl,$(cluster_cts))
+cluster_trunk := $(BUILD)/nne_cluster/stamps/trunk-$(call digest,$(common) flow/trunk.tcl flow/trunk_corners.tcl flow/trunk_fix.tcl,$(cluster_cts))
 cluster_route := $(BUILD)/nne_cluster/stamps/route-$(call digest,$(common) flow/top_route.tcl flow/trunk_fix.tcl flow/leaf_route.tcl flow/leaf_access.tcl $(call grade_stage,route) $(cluster_sdc),$(cluster_trunk))
-cluster_eco := $(BUILD)/nne_cluster/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/trunk_fix.tcl flow/leaf_access.tcl $(call grade_stage,eco) $(cluster_sdc),$(cluster_route))
+cluster_eco := $(BUILD)/nne_cluster/stamps/eco-$(call digest,$(common) flow/eco.tcl flow/route_check.tcl flow/trunk_fix.tcl flow/leaf_access.tcl $(call grade_stage,eco) $(cluster_sdc),$(cluster_route))
 cluster_finish := $(BUILD)/nne_cluster/stamps/finish-$(call digest,$(common) flow/top_finish.tcl,$(cluster_eco))
 cluster_views := $(BUILD)/nne_cluster/stamps/views-$(call digest,$(common) flow/views.tcl constraints/nne_cluster/views.sdc constraints/nne_cluster/clocks.sdc constraints/nne_cluster/crossings.sdc,$(cluster_finish))
 
@@ -131,7 +131,7 @@ $(slice_trunk): | $(slice_cts)
 $(slice_route): | $(slice_trunk)
 	$(call run,nne_slice,route,$(openroad) flow/route.tcl)
 $(slice_eco): | $(slice_route)
-	$(call run,nne_slice,eco,rm -f $(BUILD)/nne_slice/eco_destroyed.txt; attempt=1; until $(openroad) flow/eco.tcl; do status=$$?; [ $$status -eq 3 ] && [ $$attempt -lt 6 ] || exit 1; attempt=$$((attempt + 1)); done)
+	$(call run,nne_slice,eco,rm -f $(BUILD)/nne_slice/eco_destroyed.txt $(BUILD)/nne_slice/eco_keepouts.txt; attempt=1; until $(openroad) flow/eco.tcl; do status=$$?; [ $$status -eq 3 ] && [ $$attempt -lt 6 ] || exit 1; attempt=$$((attempt + 1)); done)
 $(slice_finish): | $(slice_eco)
 	$(call run,nne_slice,finish,$(openroad) flow/finish.tcl)
 $(slice_views): | $(slice_finish)
@@ -154,7 +154,7 @@ $(cluster_trunk): | $(cluster_cts)
 $(cluster_route): | $(cluster_trunk)
 	$(call run,nne_cluster,route,$(openroad) flow/top_route.tcl)
 $(cluster_eco): | $(cluster_route)
-	$(call run,nne_cluster,eco,rm -f $(BUILD)/nne_cluster/eco_destroyed.txt; attempt=1; until $(openroad) flow/eco.tcl; do status=$$?; [ $$status -eq 3 ] && [ $$attempt -lt 6 ] || exit 1; attempt=$$((attempt + 1)); done)
+	$(call run,nne_cluster,eco,rm -f $(BUILD)/nne_cluster/eco_destroyed.txt $(BUILD)/nne_cluster/eco_keepouts.txt; attempt=1; until $(openroad) flow/eco.tcl; do status=$$?; [ $$status -eq 3 ] && [ $$attempt -lt 6 ] || exit 1; attempt=$$((attempt + 1)); done)
 $(cluster_finish): | $(cluster_eco)
 	$(call run,nne_cluster,finish,$(openroad) flow/top_finish.tcl)
 $(cluster_views): | $(cluster_finish)
@@ -183,12 +183,15 @@ slice-check: $(slice_place)
 cluster-check: $(cluster_place)
 	DESIGN=nne_cluster DATABASE=$(BUILD)/nne_cluster/5_place.odb $(openroad) scripts/check_floorplan.tcl
 
-# clock trunks and leaves on their layers in the routed slice
+# clock trunks and leaves on their layers in the routed slice, and no two pieces of
+# one trunk net closer than their layer's corner spacing
 slice-trunks: $(slice_eco)
 	DESIGN=nne_slice DATABASE=$(BUILD)/nne_slice/7_eco.odb $(openroad) scripts/check_trunks.tcl
+	DATABASE=$(BUILD)/nne_slice/7_eco.odb $(openroad) scripts/check_trunk_corners.tcl
 
 cluster-trunks: $(cluster_eco)
 	DESIGN=nne_cluster DATABASE=$(BUILD)/nne_cluster/7_eco.odb $(openroad) scripts/check_trunks.tcl
+	DATABASE=$(BUILD)/nne_cluster/7_eco.odb $(openroad) scripts/check_trunk_corners.tcl
 
 # the whole cluster timed flat from both levels' final netlists and parasitics, a session per mode and corner
 flat-timing: $(slice_views) $(cluster_eco)

@@ -81,12 +81,34 @@ if {[file exists $retry_file]} {
     close $channel
 }
 
+# Keep-outs from the whole-die check of an earlier attempt (flow/route_check.tcl):
+# a box between a signal net and a clock wire, where the detailed route left a
+# marker that it did not see. The box is laid as an obstruction on its layer for
+# this attempt's detailed route, whose signal net is routed again whole, and is
+# removed before the database is written.
+set keepout_file $out/eco_keepouts.txt
+set keepouts {}
+if {[file exists $keepout_file]} {
+    set channel [open $keepout_file r]
+    set keepouts [split [read -nonewline $channel] \n]
+    close $channel
+}
+
 # a grade's own repair of the routed database, whose nets the same detailed route takes
 set repaired_nets 0
 grade_step eco
-if {[llength $lifted] || $repaired_nets} {
+if {[llength $lifted] || $repaired_nets || [llength $destroyed]} {
     if {[llength $lifted]} {
         fix_leaf_nets $out/leaf_wires.txt $reports/leaf_access_eco.txt $lifted
+    }
+    set obstructions {}
+    foreach keepout $keepouts {
+        lassign $keepout name layer x1 y1 x2 y2
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {$tech_layer eq "NULL"} {
+            error "eco: keep-out on unknown layer $layer"
+        }
+        lappend obstructions [odb::dbObstruction_create $block $tech_layer $x1 $y1 $x2 $y2]
     }
     foreach name $destroyed {
         set net [$block findNet $name]
@@ -116,12 +138,70 @@ if {[llength $lifted] || $repaired_nets} {
         }
         error $message
     }
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
     set channel [open $reports/eco.txt a]
-    puts $channel "nets rerouted whole after an access-point stop: [llength $destroyed] $destroyed"
+    puts $channel "nets rerouted whole after an access-point stop or a keep-out: [llength $destroyed] $destroyed"
+    puts $channel "keep-outs laid for this route: [llength $keepouts]"
+    foreach keepout $keepouts {
+        puts $channel "  keep-out: $keepout"
+    }
     puts $channel "detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
     close $channel
 }
 write_db $out/7_eco.odb
+
+# The router's whole-die check on the written database. A marker between a
+# clock net and a signal net that no earlier attempt kept out sends the signal
+# net and the marker's box to the next attempt; one that comes back after its
+# keep-out is reported and left to sign-off.
+exec openroad -no_init -exit flow/route_check.tcl > $out/logs/route_check.log 2>@1
+set channel [open $reports/route_check.txt r]
+set check [split [read -nonewline $channel] \n]
+close $channel
+if {![regexp {^markers ([0-9]+)$} [lindex $check end] -> marker_count]} {
+    error "eco: the route check's report has no marker count"
+}
+set new_keepouts {}
+set kept {}
+set others 0
+foreach line [lrange $check 0 end-1] {
+    if {[lindex $line 0] eq "keepout"} {
+        set keepout [lrange $line 1 end]
+        if {$keepout in $keepouts} {
+            lappend kept $keepout
+        } else {
+            lappend new_keepouts $keepout
+        }
+    } elseif {[lindex $line 0] eq "other"} {
+        incr others
+    } else {
+        error "eco: unparsed line in the route check's report: $line"
+    }
+}
+set channel [open $reports/eco.txt a]
+puts $channel "route check: $marker_count markers, [llength $new_keepouts] new clock-to-signal, [llength $kept] clock-to-signal again after a keep-out, $others others"
+foreach keepout [concat $new_keepouts $kept] {
+    puts $channel "  clock-to-signal marker: $keepout"
+}
+close $channel
+if {[llength $new_keepouts]} {
+    set channel [open $keepout_file a]
+    foreach keepout $new_keepouts {
+        puts $channel $keepout
+    }
+    close $channel
+    set channel [open $retry_file a]
+    foreach keepout $new_keepouts {
+        if {[lindex $keepout 0] ni $destroyed} {
+            puts $channel [lindex $keepout 0]
+        }
+    }
+    close $channel
+    puts "eco: [llength $new_keepouts] clock-to-signal markers, their signal nets go again on the next attempt"
+    exit 3
+}
 
 # timing on the extracted wires of the final route
 define_process_corner -ext_model_index 0 X

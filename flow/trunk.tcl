@@ -134,6 +134,9 @@ foreach layer [$tech getLayers] {
     dict set cut_clearance [$layer getName] [expr {$spacing + int(0.006 * $dbu)}]
 }
 
+source flow/trunk_corners.tcl
+set corner_spacing [corner_spacing_table $tech $dbu]
+
 # a shape past the outline would reach into an abutted neighbour
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
@@ -150,8 +153,15 @@ proc is_free {layer x1 y1 x2 y2 net} {
             if {![dict exists $index $layer,$bx,$by]} continue
             foreach entry [dict get $index $layer,$bx,$by] {
                 lassign $entry ox1 oy1 ox2 oy2 owner
-                if {$owner eq $net && ([lsearch $::routing_layers $layer] >= 0
-                        || [list $x1 $y1 $x2 $y2] eq [list $ox1 $oy1 $ox2 $oy2])} continue
+                if {$owner eq $net && [list $x1 $y1 $x2 $y2] eq [list $ox1 $oy1 $ox2 $oy2]} continue
+                if {$owner eq $net && [lsearch $::routing_layers $layer] >= 0} {
+                    # pieces of one net that touch merge; apart, they keep the
+                    # layer's corner spacing where they face corner to corner
+                    if {[corner_clash $::corner_spacing $layer [list $x1 $y1 $x2 $y2] [list $ox1 $oy1 $ox2 $oy2]]} {
+                        return 0
+                    }
+                    continue
+                }
                 set gap [clearance $layer $owner]
                 set gap_x $gap
                 set gap_y $gap
@@ -295,6 +305,24 @@ proc steps_free {steps net {placed {}}} {
         if {![is_free {*}$rectangle $net]} {
             return 0
         }
+    }
+    # metal of the steps against the teeth already chosen and each other
+    set earlier {}
+    foreach rectangle $placed {
+        if {[dict exists $::corner_spacing [lindex $rectangle 0]]} {
+            lappend earlier $rectangle
+        }
+    }
+    foreach rectangle $rectangles {
+        set layer [lindex $rectangle 0]
+        if {![dict exists $::corner_spacing $layer]} continue
+        foreach other $earlier {
+            if {[lindex $other 0] eq $layer
+                    && [corner_clash $::corner_spacing $layer [lrange $rectangle 1 end] [lrange $other 1 end]]} {
+                return 0
+            }
+        }
+        lappend earlier $rectangle
     }
     set cuts {}
     foreach rectangle [concat $placed $rectangles] {
@@ -541,7 +569,7 @@ proc comb_on_upper {stacks net backbone} {
     set first [tcl::mathfunc::min {*}$fixed_values]
     set last [tcl::mathfunc::max {*}$fixed_values]
     set spine [wire $::upper {*}[point $first $backbone] {*}[point $last $backbone]]
-    if {![steps_free [list $spine] $net]} {
+    if {![steps_free [list $spine] $net $placed]} {
         return {}
     }
     return [list $spine $teeth]
@@ -590,7 +618,7 @@ proc comb_on_lower {stacks net backbone} {
     set first [tcl::mathfunc::min {*}$runs]
     set last [tcl::mathfunc::max {*}$runs]
     set spine [wire $::lower {*}[point $backbone $first] {*}[point $backbone $last]]
-    if {![steps_free [list $spine] $net]} {
+    if {![steps_free [list $spine] $net $placed]} {
         return {}
     }
     return [list $spine $teeth]
@@ -734,6 +762,7 @@ foreach net [$block getNets] {
 
 set laid 0
 set failed {}
+set corner_failures {}
 set unstacked {}
 set relaxed_nets {}
 set report {}
@@ -814,6 +843,9 @@ foreach net $order {
     foreach tooth $teeth {
         lappend all {*}[lindex $tooth 1]
     }
+    foreach pair [corner_pairs $corner_spacing [footprint $all]] {
+        lappend corner_failures "$name: [join $pair { and }]"
+    }
     steps_add $all $name
     $net setSpecial
     set swire [odb::dbSWire_create $net ROUTED]
@@ -852,7 +884,14 @@ foreach line $report {
 foreach line $failed {
     puts $channel "FAIL $line"
 }
+puts $channel "pieces of one net closer than their layer's corner spacing: [llength $corner_failures]"
+foreach line $corner_failures {
+    puts $channel "FAIL corner $line"
+}
 close $channel
+if {[llength $corner_failures]} {
+    error "trunk: [llength $corner_failures] pairs of one net's pieces closer than their layer's corner spacing"
+}
 puts "trunk: $laid nets laid, [llength $relaxed_nets] at single spacing ([join $relaxed_nets {, }]), [llength $failed] failed"
 if {[llength $failed]} {
     foreach line $failed {
