@@ -540,7 +540,12 @@ of that pin's cell first keep the nearest stack that leaves the pin one, and a
 pin that fails in two sessions has its cell moved along its row to where all
 its trunk pins keep stacks. A trunk piece that lies along another piece of its
 net on the same track is left out of the net's wire, because the extractor
-leaves the stack under it apart from the net. The leaf nets are also routed alone, on M2 to M4 only,
+leaves the stack under it apart from the net. Pieces of one net that do not
+touch keep their layer's corner spacing where they face corner to corner (20 nm
+on M2 and M3, 40 nm from M4 to M7, the technology's corner spacing rules), since
+run G8's top had two stacks of one trunk net 24 nm by 18 nm apart on M5, which
+the routing check of sign-off marked. The stage counts such pairs in every net
+it lays and stops when there is one. The leaf nets are also routed alone, on M2 to M4 only,
 and their wires are kept with the router's minimum-area patches. At the top
 those wires are laid and the other nets are routed around them. The slice, whose
 rows are fuller, is routed with its leaves free, and an ECO then replaces any
@@ -562,7 +567,21 @@ to the other two ways of keeping that access free. The other nets cannot stay
 unrouted in the session, because the detailed router routes every net it is
 given. Letting the main route rip up and re-lay a leaf would need a layer range
 for that net, which the detailed router does not have, and the slice's leaves
-left M2 to M4 in exactly that way. Each
+left M2 to M4 in exactly that way.
+
+The detailed router also left one marker that it did not see between a signal
+net's routing via and a FIXED leaf wire (run M17's top: the M3 pad of
+``_00328_``'s via 18 nm across and 20 nm along from the corner of a leaf's M3
+wire, under the corner spacing of M3). The ECO of each level therefore runs the
+router's own whole-die check on the database it wrote, in a session of its own.
+Each marker between a clock net and a signal net sends the signal net, with the
+marker's box as an obstruction on the marker's layer, to one more detailed route
+in a new session of the ECO, and the box is removed before the database is
+written. The clock wire stays as laid. The whole-die check also gives markers
+that sign-off's routing check does not keep (81 on a scratch build of
+g1063's slice whose trunk database is that of run M17, a slice that sign-off
+passed), so it only acts on clock-to-signal markers and counts the rest
+in ``reports/eco.txt``; sign-off's routing check judges them. Each
 level reports that every trunk net lies only on its assigned layers and every
 leaf net on M2 to M4, and sign-off needs that report clean. The derates, the transition limits (80 ps on
 data, 50 ps on clocks) and the trunk layers are derived from the installed kit by
