@@ -361,6 +361,103 @@ build is signed off. The weight chain between two clusters keeps at least
 616.7 ps of setup and 101.9 ps of hold slack in M17 and 557.4 ps and 103.4 ps in
 G8 (package checks, every corner).
 
+The two markers, worked
+=======================
+
+A scratch build of commit d0d2927 with the first form of the trunk change below
+(``/var/cache`` folders outside the repository, both grades side by side at
+THREADS=8) repeated M17's and G8's routed tops: the router's whole-die check
+found ``_00328_`` against ``clknet_leaf_20_engine_clk`` at the same box in
+g1063's top, and sign-off's routing check alone
+(``signoff run signoff/nne_cluster_g1134.toml --only routing``) marked G8's M5
+corner spacing in ``clknet_4_10__leaf_engine_clk`` again at (105.828, 99.884) um.
+That first form held a new piece only against the index of laid nets, which gets
+a net's shapes after its whole tree is chosen, so it never saw the net's other
+teeth.
+
+Trunk stage. Each tooth and the backbone are now held against the metal of the
+teeth already chosen for the same net: two pieces on one layer that do not touch
+and face corner to corner keep that layer's corner spacing (20 nm on M2 and M3,
+40 nm from M4 to M7). The stage then counts such pairs in every net it laid,
+lists them in ``reports/trunk.txt`` and stops when there is one.
+``scripts/check_trunk_corners.tcl`` makes the same count from the trunk steps
+kept on any later database (``make slice-trunks`` and ``make cluster-trunks``
+run it). On the scratch trunk databases::
+
+    g1134 top (as G8):  trunk corners: 36 trunk nets, 3 pairs closer than their layer's corner spacing   (exit 1)
+        corner: clknet_4_10__leaf_engine_clk: M5 105792 99829 105816 99875 and M5 105840 99893 105864 99947
+    g1063 top, g1063 slice, g1134 slice: 0 pairs
+
+The trunk stage of commit b329e93, run on the four scratch tree databases, laid
+all nets (the g1063 top in its second session, as M17) and counted 0 pairs. The
+g1063 slice and top and the g1134 slice gave trunk databases equal to the scratch
+build's byte for byte; only ``clknet_4_10__leaf_engine_clk`` of the g1134 top
+moved (49.1 um of trunk against 48.3 um).
+
+ECO. The router's whole-die check (``drt::check_drc`` over the die) gives more
+markers than sign-off's routing check keeps: 81 on the scratch g1063 slice and 69
+on the scratch g1063 top, most of them end-of-line, minimum width and spacing
+markers of one net, on layouts whose slice sign-off passed. The ECO therefore
+acts only on markers between a clock net and a signal net
+(``flow/route_check.tcl``): the signal net is routed again whole in a new session
+with the marker's box as an obstruction on its layer, and the box is removed
+before the database is written. On a scratch copy of the g1063 top's
+``7_route.odb``::
+
+    attempt 1: route check: 1 clock-to-signal marker: _00328_ M3 113850 86576 113868 86587   (exit 3)
+    attempt 2: keep-outs laid for this route: 1; detailed route after the ECO: 0 violations
+               route check: 67 markers, 0 new clock-to-signal, 0 clock-to-signal again after a keep-out, 67 others
+               setup +84.1 ps, hold +0.5 ps (the ECO's own SS and FF report)
+
+On the scratch g1063 slice the check found no clock-to-signal marker.
+
+Runs M18 and G9: the release build
+==================================
+
+In a clean clone of commit b329e93 under the same parent folder as the locked
+limits, with ``build/`` a link to an empty folder, from 14:21 UTC::
+
+    make signoff THREADS=8
+    make signoff GRADE=g1134 THREADS=8
+
+The trunk stages laid all nets with no pair under the corner spacing (the g1063
+top in its second session, as M17). Each top's ECO ran its route check: g1063's
+found the clock-to-signal marker of M17 on its first attempt and none on its
+second, g1134's none::
+
+    M18 top  keep-out: _00328_ M3 113850 86576 113868 86587
+             route check: 67 markers, 0 new clock-to-signal, 0 clock-to-signal again after a keep-out, 67 others
+    G9 top   route check: 50 markers, 0 new clock-to-signal, 0 clock-to-signal again after a keep-out, 50 others
+
+The builds took 7467 s and 7872 s, slower than M17 and G8 (2453 s and 2732 s)
+because scratch runs shared the machine in their first hour. Both package checks
+and both fault tests passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - M18 (g1063)
+     - G9 (g1134)
+   * - build to GDS, package check, fault test
+     - PASS (7467 s), PASS (266 s)
+     - PASS (7872 s), PASS (270 s)
+   * - slice sign-off
+     - SIGNOFF PASS, 29 passed (1104 s)
+     - SIGNOFF PASS, 29 passed (1054 s)
+   * - slice setup, hold (sign-off)
+     - +15.7, +5.5 ps (as M17)
+     - +30.0, +7.1 ps (as G8)
+   * - slice power, static IR drop (sign-off)
+     - 24.59 mW, 0.56%
+     - 25.94 mW, 0.58%
+   * - slice skew, insertion delay at SS (sign-off)
+     - 15.6 ps, 188.4 ps
+     - 14.3 ps, 189.4 ps
+   * - top sign-off
+     - running when this section was written
+     - running when this section was written
+
 What was not run
 ================
 
