@@ -17,7 +17,10 @@ M10 (Release 1.0, commit 09552c4), and are taken from the report of its hand-off
 check (`Rebuilding the views`_) and from the manifest of its package. The check
 passed. In that build the clock trunks of both levels are laid by script
 (Crinoid-NNE plan, Clocking). The figures change with every rebuild of the
-clock trees and are refreshed from that report.
+clock trees and are refreshed from that report. Release 1.2 moved both grades'
+clock trees; its figures are in `Release 1.2 figures`_, and the tables of the
+other sections keep release 1.1's figures (runs M13 and G4) until they are
+refreshed.
 
 Views
 =====
@@ -643,6 +646,63 @@ for g1063, of which each slice draws 25.9 mW (24.6 mW). The static IR drop sums
 to 1.75% on ``VDD`` and 1.60% on ``VSS`` (``make level-report``), inside the 2.5%
 and inside each level's share. Both figures are estimates, for the reasons given
 in `Power`_.
+
+Release 1.2 figures
+===================
+
+Release 1.2 (runs M18 for g1063 and G9 for g1134) laid every clock leaf wire
+away from other pins' access, which moved both grades' trees and the top's
+placement against the slice's new views. Its package checks passed
+(``runs/reports/rel12/m18_handoff_check.txt`` and
+``runs/reports/rel12/g9_handoff_check.txt``, the reports in full). Insertion
+delays at the ports, without derate, rise / fall, ps, beside release 1.1's g1063
+(run M13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner, clock
+     - M18 min
+     - M18 max
+     - G9 min
+     - G9 max
+     - M13 min
+     - M13 max
+   * - ``nne_cluster`` SS ``core_clk``
+     - 214.9 / 234.3
+     - 251.3 / 274.2
+     - 209.6 / 229.2
+     - 250.9 / 275.2
+     - 210.7 / 230.3
+     - 253.2 / 276.5
+   * - ``nne_cluster`` FF ``core_clk``
+     - 129.7 / 134.1
+     - 160.9 / 166.7
+     - 125.7 / 129.8
+     - 161.3 / 166.8
+     - 126.9 / 131.0
+     - 163.3 / 169.1
+   * - ``nne_cluster`` SS ``hclk``
+     - 61.2 / 67.1
+     - 68.6 / 74.1
+     - 60.8 / 66.8
+     - 68.7 / 74.2
+     - 61.5 / 67.4
+     - 68.6 / 74.1
+   * - ``nne_slice`` SS ``core_clk``
+     - 152.4 / 170.3
+     - 175.0 / 191.5
+     - 152.8 / 170.8
+     - 174.7 / 190.7
+     - (release 1.1 tables)
+     - (release 1.1 tables)
+
+g1134 less g1063 (G9 less M18), from G9's package check: ``core_clk`` at the top
+-5.2 / -5.1 ps at SS min, -0.4 / +1.0 ps at SS max, -4.1 / -4.3 ps at FF min,
++0.3 / +0.1 ps at FF max; ``hclk`` within 0.4 ps. Both packages' LEF views match
+in size, pins and obstruction layers. The port arcs of both grades are in the
+same reports; they differ from release 1.1's by a few picoseconds, and the lane's
+timing must read the package of the release it uses.
 
 Rebuilding the views
 ====================
