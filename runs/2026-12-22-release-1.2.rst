@@ -454,21 +454,70 @@ and both fault tests passed.
    * - slice skew, insertion delay at SS (sign-off)
      - 15.6 ps, 188.4 ps
      - 14.3 ps, 189.4 ps
-   * - top sign-off
-     - running when this section was written
-     - running when this section was written
+   * - top sign-off (``make signoff``, commit b329e93)
+     - SIGNOFF FAIL, 29 passed, failed: routing, only on the pending row (2557 s)
+     - SIGNOFF FAIL, 29 passed, failed: routing, only on the pending row (2676 s)
+   * - top setup, hold (sign-off)
+     - +78.6, +0.5 ps (as M17; hold at FF, ``cap_done_q[3]`` to the scan input of ``u_engine.u_mac.value_q[31]``)
+     - +42.7, +4.2 ps (G8: +43.0, +4.2)
+   * - top power, static IR drop, skew, insertion delay at SS (sign-off)
+     - 110.0 mW, 0.96%, 16.2 ps, 262 ps
+     - 115.69 mW, 0.99%, 30.1 ps, 257 ps
+   * - flat timing, setup and hold (``func``, SS and FF)
+     - PASS, +15.6 and +1.8 ps
+     - PASS, +29.9 and +3.5 ps
+   * - static IR drop, sum of both levels, VDD and VSS (level report)
+     - PASS, 1.69% and 1.55%
+     - PASS, 1.75% and 1.60%
+   * - SLVT share, slice and top's own cells (level report)
+     - 0.1%, 0.1%
+     - 0.9%, 0.2% (G4: 0.9%, 0.3%)
+   * - ``make signoff`` steps
+     - 12 of 13 passed, the top's sign-off failed on its pending row
+     - 12 of 13 passed, the top's sign-off failed on its pending row
+
+The routing check of each top, in ``make signoff``::
+
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row nne_cluster:routing: remove the row
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row nne_cluster_g1134:routing: remove the row
+
+``signoff/pending`` was then emptied (commit 4b3f0d4), and the clone was moved to
+that commit, which changes no file that the build reads. Then, in the clone::
+
+    signoff run signoff/nne_slice.toml --release -j 2 --out build/signoff/nne_slice_release
+        SIGNOFF PASS nne_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/nne_slice_g1134.toml --release -j 2 --out build/signoff/nne_slice_g1134_release
+        SIGNOFF PASS nne_slice_g1134: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/nne_cluster.toml --release -j 3 --out build/signoff/nne_cluster_release
+        killed by the kernel's out-of-memory killer after 2878 s, 23 checks passed (routing among
+        them, 6 of 6), no verdict; started again with -j 4, not ended when this record was written
+    signoff run signoff/nne_cluster_g1134.toml --release -j 3 --out build/signoff/nne_cluster_g1134_release
+        26 checks passed, none failed, not ended when this record was written
+
+The four ``--record`` runs were started beside them and stopped for memory before
+they ended, so no row of this build is in ``runs/signoff.csv``; the slices' rows
+there are run M17's, whose slice layouts M18 and G9 repeat (same trunk databases
+byte for byte in the scratch build, same sign-off figures). Too many runs shared
+the machine: two builds' own checks, four release runs, four record runs and CI.
 
 What was not run
 ================
 
-- ``--release`` and ``--record`` on the tops.
-- DRC beyond the default draw, except on G8's slice: seeds 2 to 5 there
-  (``signoff run signoff/nne_slice_g1134.toml --only drc --seed N``) passed with no
-  judged marker, and with the default draw covered 72 of the slice's 88 windows
-  (``runs/reports/rel12/g8_slice_drc_windows.txt``). That is short of the 80 of 88
-  that g1063 reached in release 1.0, and the top's seeds (77 of 384 windows in the
-  default draw) and M17's were not run for want of time.
-- CI on the last commit: CI ran on a fresh clone of commit c93633e with an
-  empty HOME and THREADS=4, while the builds ran, and passed 17 of 17 steps in
-  1129 s. The commits after it change only documents, records,
-  ``runs/signoff.csv`` and ``signoff/pending``.
+- SIGNOFF PASS of either top in one run at the release state: the ``--release``
+  runs of both tops had not ended when this record was written (above).
+- ``--record`` on any configuration of this build.
+- DRC beyond the default draw on the layouts of M18 and G9: the default draw
+  passed at both levels of both grades, with no judged marker. The seeds that
+  would bring g1134's coverage to g1063's (80 of 88 windows in the slice, 320 of
+  384 at the top) were not run for want of time; on G8's slice, seeds 2 to 5 had
+  covered 72 of 88 windows (``runs/reports/rel12/g8_slice_drc_windows.txt``).
+- The worst FF hold path per level and the top's ``sample_in`` hold at FF beside
+  G4's figures, from ``make slice-stage-table`` and ``make cluster-stage-table``:
+  not run on M18 or G9. Flat timing gives, in ``shift_fresh`` at FF, hold +7.7 ps
+  inside the slice, +39.6 ps on the crossing from ``sample_q`` into the slice and
+  +6.9 ps at the top in M18, and +8.7, +37.5 and +9.1 ps in G9
+  (``make flat-timing``).
+- CI ran on commit 1f067a7 (17 passed, 0 failed, 2480 s, empty HOME,
+  THREADS=4); the commits after it change only documents and records.

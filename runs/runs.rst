@@ -412,6 +412,28 @@ tree and routing exist, so those columns read "not run".
      - 1 corner spacing (top routing)
      - as G6
      - `Release 1.2`_
+   * - M18
+     - b329e93
+     - both
+     - g1063, release 1.2 build: slice SIGNOFF PASS (also ``--release``); top passed every check, routing failing only on its stale pending row (M17's marker gone), top ``--release`` not ended; the ECO's route check kept ``_00328_`` off M17's marker; package check and fault test pass
+     - +15.7 (slice), +78.6 (top)
+     - 0
+     - +5.5 (slice), +0.5 (top, FF)
+     - 0
+     - 0 (routing and default DRC draw, both levels)
+     - slice 25,962 synthesized cells as M13; top 10,750
+     - `Release 1.2`_
+   * - G9
+     - b329e93
+     - both
+     - g1134, release 1.2 build beside M18: slice SIGNOFF PASS (also ``--release``); top passed every check, routing failing only on its stale pending row (G8's marker gone), top ``--release`` not ended; the trunk stage kept ``clknet_4_10__leaf_engine_clk`` at M5's corner spacing; package check and fault test pass
+     - +30.0 (slice), +42.7 (top)
+     - 0
+     - +7.1 (slice), +4.2 (top)
+     - 0
+     - 0 (routing and default DRC draw, both levels)
+     - as G6
+     - `Release 1.2`_
 
 .. _Sizing: 2026-12-20-sizing.rst
 .. _Grade g1134: 2026-12-21-grade-g1134.rst

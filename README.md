@@ -13,47 +13,42 @@ and `g1134` (881 ps, for 113.4375 GBd lanes, `make signoff GRADE=g1134`), with t
 same function, latency, pins, outline and limits; only the period of `core_clk`
 differs.
 
-![nne_cluster after routing](runs/img/nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, run M18](runs/img/rel12/m18_nne_cluster_route.png)
 
-The picture is the routed top of g1063: the four slices in the quadrants (R0, MX,
+The picture is the routed top of g1063 (run M18, release 1.2): the four slices in the quadrants (R0, MX,
 MY, R180), the spine with `u_batch` (north) and `u_weights` (south), and the
 channel between the north and south slices with the sample pins at its west mouth
-and the soft outputs at its east mouth. The routed top of g1134, which has the
-same floorplan, is below.
-
-![nne_cluster of grade g1134 after routing](runs/img/g1134/nne_cluster_route.png)
+and the soft outputs at its east mouth. The routed top of g1134 (run G9), which
+has the same floorplan, is in [Status](#status).
 
 ## Status
 
-Release 1.1 (commit 91497e9, runs M13 and G4, `runs/2026-12-21-release-1.1.rst`)
-is the released state: g1063 is signed off, g1134 is not. Its figures stand in the
-tables below unless a row names a run of release 1.2.
+Release 1.2 (runs M18 for g1063 and G9 for g1134, `runs/2026-12-22-release-1.2.rst`)
+is not complete: both slices are signed off, and both tops passed every sign-off
+check, but no top has yet shown SIGNOFF PASS in one run. The layouts were built in
+one clean clone of commit b329e93; the commits after it change only documents,
+records and `signoff/pending`. Release 1.1 (commit 91497e9, run M13) stays the
+released state of g1063.
 
-Release 1.2, both grades signed off with the clock leaf wires kept off other
-cells' pin access, is not complete (`runs/2026-12-22-release-1.2.rst`). Its last
-build, runs M17 (g1063) and G8 (g1134) in one clean clone of commit c93633e, gave:
-
-- **Slices of both grades: SIGNOFF PASS** (29 checks each, the locked limits
-  compared), with the leaf-wire short and corner spacing of release 1.1's g1134
-  slice gone. `signoff run --record` wrote their rows into `runs/signoff.csv`,
-  and `signoff run --release` then gave SIGNOFF PASS for both slices.
-- **Tops of both grades: not signed off, one routing marker each.** g1063's top
-  has an M3 corner spacing between a routing via of `_00328_` and a clock leaf
-  wire laid as FIXED wire; g1134's has an M5 corner spacing between two pin
-  stacks of one trunk net. Every other check of both tops passed, including DRC
-  on the default draw and LVS; release 1.1's two M2 shorts at g1134's top are gone.
-  Both markers stand in `signoff/pending` as first misses, not worked yet.
+- **Slices of both grades: SIGNOFF PASS** in `make signoff` (29 checks each, the
+  locked limits compared) and again with `signoff run --release` at commit 4b3f0d4.
+- **Tops of both grades: not yet signed off.** In `make signoff` (commit b329e93)
+  each top passed 29 checks and failed only routing, and routing failed only
+  because its pending row, the marker of run M17 or G8, had nothing left under
+  it: both markers are gone, and `signoff/pending` is now empty. The `--release`
+  runs of the tops at commit 4b3f0d4 had not ended when this was written: g1063's
+  first one was killed by the machine running out of memory after 23 checks had
+  passed, routing among them, and its second and g1134's were still running.
+  `--record` was not run on the tops (stopped for memory), and the slices' rows
+  in `runs/signoff.csv` are run M17's, whose slice layouts M18 and G9 repeat.
 - Both builds passed the package check, its fault test and the project's other
-  checks (`make signoff` summaries in the record).
-
-These builds move g1063's layouts, so release 1.1's repeat of release 1.0 byte for
-byte no longer holds at HEAD: `make signoff` at HEAD builds run M17's layouts, not
-M13's. To rebuild the released g1063, check out commit 91497e9.
-
-CI (`bash .ci/run`, the test command) passed on a fresh clone of commit c93633e
-with an empty HOME: 17 passed, 0 failed, in 18.8 minutes at THREADS=4 while the
-builds ran. The commits after c93633e change only documents, records,
-`runs/signoff.csv` and `signoff/pending`.
+  checks: flat timing, level report, trunk reports with the new corner count,
+  scan shift and four-state (`runs/reports/rel12/m18_make_signoff.txt`,
+  `g9_make_signoff.txt`).
+- CI (`bash .ci/run`, the test command) passed on a fresh clone of commit 1f067a7
+  with an empty HOME: 17 passed, 0 failed, in 2,480 s at THREADS=4 on a machine
+  loaded by the sign-off runs. The later commits change only documents and
+  records.
 
 What changed in the flow and the bench, and why:
 
@@ -68,6 +63,15 @@ What changed in the flow and the bench, and why:
 - The route stage leaves out of a trunk net's wire any piece that lies along
   another piece of the net on the same track, which the extractor otherwise left
   apart from the net (runs G6, G7 and M16: partial parasitics).
+- The trunk stage keeps pieces of one trunk net at their layer's corner spacing
+  and stops on any pair left (run G8's M5 marker inside one trunk net).
+  `scripts/check_trunk_corners.tcl`, also run by `make slice-trunks` and
+  `make cluster-trunks`, found 3 such pairs on G8's trunk database.
+- The ECO runs the detailed router's whole-die check on its database and routes a
+  signal net that meets a clock wire again, with the marker's box as a keep-out
+  (run M17's M3 marker of `_00328_` at a FIXED leaf wire, which the router had
+  not marked). In run M18 it found that marker on its first attempt and none on
+  its second.
 - The bench has a twelfth run, `+test=update_full +stall`, which stalls the
   engine with AHB reads of the weight memory during both updates. It kills the
   mutant that survived in g1134's draw (`u_mac.enable` stuck at 1), and the
@@ -80,9 +84,9 @@ g1063's build must reach its package first. Each builds both levels to GDS and
 its hand-off package with its check, and runs both sign-off runs and every own
 check. The `Use` table below lists the other targets.
 
-![nne_cluster of grade g1063 after routing, run M17](runs/img/rel12/nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, run M18](runs/img/rel12/m18_nne_cluster_route.png)
 
-![nne_cluster of grade g1134 after routing, run G8](runs/img/rel12/g1134_nne_cluster_route.png)
+![nne_cluster of grade g1134 after routing, run G9](runs/img/rel12/g9_nne_cluster_route.png)
 
 ## Targets and results
 
@@ -92,16 +96,19 @@ aside.
 
 ### Grade g1063 (941 ps)
 
-Every figure below is that of release 1.1 (run M13, which repeated run M10 of release 1.0). The layouts of run M17 at HEAD differ: its slice gave the same setup (+15.7 ps), hold (+5.5 ps) and power (24.59 mW), and its top +78.6 ps of setup and +0.5 ps of hold; it is not signed off.
+Rows naming run M18 are release 1.2's; rows naming M13 are release 1.1's (run
+M13 repeated run M10 of release 1.0), from layouts that release 1.2 moved: the
+leaf wires, and with them the top's placement against the slice's new views.
+M18's slice gave M13's setup, hold and power.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
 | throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload`, sign-off of both levels, M13 |
 | sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M13 |
-| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps | slice sign-off, M13 |
-| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps | slice sign-off, M13 |
-| top setup, every mode and corner | +75.8 ps | top sign-off, M13 |
-| top hold, every mode and corner | +3.8 ps | top sign-off, M13 |
+| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps | slice sign-off, M18 (as M13) |
+| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps | slice sign-off, M18 (as M13) |
+| top setup, every mode and corner | +78.6 ps (M13: +75.8 ps) | top sign-off, M18 |
+| top hold, every mode and corner | +0.5 ps at FF in `func` and `shift`, `cap_done_q[3]` to the scan input of `u_engine.u_mac.value_q[31]` (M13: +3.8 ps) | top sign-off, M18 |
 | whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +3.0 ps; no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M13 |
 | max transition 80 ps data, 50 ps clock | met at both levels | sign-off of both levels, M13 |
 | static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M13 |
@@ -124,7 +131,7 @@ Every figure below is that of release 1.1 (run M13, which repeated run M10 of re
 ### Grade g1134 (881 ps)
 
 From run G4 (release 1.1) unless the row names another run. Setup figures are at
-881 ps. Run G8's slice gave the same slice timing (+30.0 / +7.1 ps) and power
+881 ps. Run G9's slice (release 1.2) gave the same slice timing (+30.0 / +7.1 ps) and power
 (25.94 mW).
 
 | target (the specification's limit) | measured | run |
@@ -140,8 +147,8 @@ From run G4 (release 1.1) unless the row names another run. Setup figures are at
 | max transition 80 ps data, 50 ps clock | met at both levels, after the slew repair resized four slice drivers | sign-off of both levels, G4 |
 | static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report`, G4 |
 | power | slice 25.94 mW, cluster 115.72 mW (g1063: 24.59 and 109.97), estimates through the SRAMs | sign-off of both levels, G4 |
-| DRC and LVS | G4: **not met**, one M3 corner spacing (M3.S.6) in the slice, seen four times at the top, and LVS shorts, one in the slice and one at the top, from the clock leaf wires. G8: pass at both levels (default draw; seeds on the slice in the release 1.2 record) | sign-off of both levels, G4 and G8 |
-| routing | G4: **not met**, one M2 short and one M3 corner spacing in the slice, two M2 shorts at the top. G8: slice pass; **not met** at the top, one M5 corner spacing inside a trunk net | sign-off of both levels, G4 and G8 |
+| DRC and LVS | G4: **not met**, one M3 corner spacing (M3.S.6) in the slice, seen four times at the top, and LVS shorts, one in the slice and one at the top, from the clock leaf wires. G9: pass at both levels (default draw only) | sign-off of both levels, G4 and G9 |
+| routing | G4: **not met**, one M2 short and one M3 corner spacing in the slice, two M2 shorts at the top. G8: one M5 corner spacing inside a trunk net at the top. G9: no marker at either level (the top's check failed only on G8's pending row, since emptied) | sign-off of both levels, G4, G8 and G9 |
 | outline, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, the outline of g1063, both goals pass | sign-off of both levels, G4 |
 | SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.3%, the cluster with its slices 0.9% | `make level-report`, G4 |
 | clock skew and insertion delay | slice skew 14.3 ps at SS in sign-off; the cluster's insertion delay per corner within 2.5 ps of g1063's (integration notes) | sign-off and the package check, G4 |
@@ -196,29 +203,24 @@ trunk report, the level report, the release records, and CI.
 
 Closed for g1063: release 1.1's sign-off of both levels (run M13, commit 91497e9),
 with the outline goals and the release bars, and the IR-drop sum per rail. At
-HEAD, the slice's sign-off (run M17).
+HEAD, the slice's sign-off (run M18, also with `--release`).
 
 Closed for g1134: timing at 881 ps at both levels and flat, with no RTL change;
 the grade's period goal; the IR-drop sum per rail; the package check against
-g1063's views; the slice's sign-off (run G8), with release 1.1's leaf-wire misses
+g1063's views; the slice's sign-off (run G9, also with `--release`), with release 1.1's leaf-wire misses
 gone; the mutant that survived in the grade's draw, now caught by the stall run.
 
 Open, and why release 1.2 is not complete:
 
-- g1063's top at HEAD (run M17): one M3 corner spacing, `_00328_` to
-  `clknet_leaf_20_engine_clk` at (113.859, 86.582) um. The main route put a
-  routing via next to a leaf wire that the leaf route had laid as FIXED wire, and
-  the detailed router did not mark it. The leaf route's blockages keep leaf wires
-  off other pins' access on M2, not the main route's vias off leaf wires. Its hold
-  at FF is also thin: +0.5 ps on a scan path (`cap_done_q[3]` to the scan input of
-  `u_engine.u_mac.value_q[31]`).
-- g1134's top (run G8): one M5 corner spacing inside the trunk net
-  `clknet_4_10__leaf_engine_clk` at (105.828, 99.884) um, between two pin stacks on
-  neighbouring tracks. The trunk stage keeps no spacing between pieces of one net.
-- Neither top was run with `--record` or `--release`, since neither is signed off.
-- DRC windows: on G8's slice the default draw and seeds 2 to 5 covered 72 of
-  88 windows with no judged marker (short of g1063's 80 of 88 in release 1.0);
-  the tops of M17 and G8 had the default draw only (77 of 384 windows).
+- Neither top has shown SIGNOFF PASS in one run at the release state. Runs M18
+  and G9 passed every check of both tops but routing, which failed only on the
+  pending rows of the two markers, now gone; the tops' `--release` runs had not
+  ended (g1063's first was killed for memory), and `--record` was not run on this
+  build.
+- g1063's top hold at FF is thin: +0.5 ps on a scan path (`cap_done_q[3]` to the
+  scan input of `u_engine.u_mac.value_q[31]`, run M18, as M17).
+- DRC windows of M18 and G9: the default draw only; g1134's seeds to reach
+  g1063's coverage were not run.
 
 Open for both grades, and weaknesses that stand without failing a check:
 
