@@ -494,7 +494,7 @@ that commit, which changes no file that the build reads. Then, in the clone::
         killed by the kernel's out-of-memory killer after 2878 s, 23 checks passed (routing among
         them, 6 of 6), no verdict; started again with -j 4, not ended when this record was written
     signoff run signoff/nne_cluster_g1134.toml --release -j 3 --out build/signoff/nne_cluster_g1134_release
-        26 checks passed, none failed, not ended when this record was written
+        SIGNOFF PASS nne_cluster_g1134: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The four ``--record`` runs were started beside them and stopped for memory before
 they ended, so no row of this build is in ``runs/signoff.csv``; the slices' rows
@@ -505,8 +505,9 @@ the machine: two builds' own checks, four release runs, four record runs and CI.
 What was not run
 ================
 
-- SIGNOFF PASS of either top in one run at the release state: the ``--release``
-  runs of both tops had not ended when this record was written (above).
+- SIGNOFF PASS of g1063's top in one run at the release state: its ``--release``
+  run had not ended when this record was written (above). g1134's top gave
+  SIGNOFF PASS with ``--release``.
 - ``--record`` on any configuration of this build.
 - DRC beyond the default draw on the layouts of M18 and G9: the default draw
   passed at both levels of both grades, with no judged marker. The seeds that

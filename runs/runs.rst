@@ -426,7 +426,7 @@ tree and routing exist, so those columns read "not run".
    * - G9
      - b329e93
      - both
-     - g1134, release 1.2 build beside M18: slice SIGNOFF PASS (also ``--release``); top passed every check, routing failing only on its stale pending row (G8's marker gone), top ``--release`` not ended; the trunk stage kept ``clknet_4_10__leaf_engine_clk`` at M5's corner spacing; package check and fault test pass
+     - g1134, release 1.2 build beside M18: slice SIGNOFF PASS (also ``--release``); top passed every check, routing failing only on its stale pending row (G8's marker gone), then top SIGNOFF PASS with ``--release``; the trunk stage kept ``clknet_4_10__leaf_engine_clk`` at M5's corner spacing; package check and fault test pass
      - +30.0 (slice), +42.7 (top)
      - 0
      - +7.1 (slice), +4.2 (top)

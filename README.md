@@ -24,23 +24,26 @@ has the same floorplan, is in [Status](#status).
 ## Status
 
 Release 1.2 (runs M18 for g1063 and G9 for g1134, `runs/2026-12-22-release-1.2.rst`)
-is not complete: both slices are signed off, and both tops passed every sign-off
-check, but no top has yet shown SIGNOFF PASS in one run. The layouts were built in
-one clean clone of commit b329e93; the commits after it change only documents,
-records and `signoff/pending`. Release 1.1 (commit 91497e9, run M13) stays the
-released state of g1063.
+is not complete: both slices and g1134's top are signed off (SIGNOFF PASS with
+`signoff run --release`), and g1063's top passed every sign-off check but has not
+yet shown SIGNOFF PASS in one run. The layouts were built in one clean clone of
+commit b329e93; the commits after it change only documents, records and
+`signoff/pending`. Release 1.1 (commit 91497e9, run M13) stays the released state
+of g1063.
 
 - **Slices of both grades: SIGNOFF PASS** in `make signoff` (29 checks each, the
   locked limits compared) and again with `signoff run --release` at commit 4b3f0d4.
-- **Tops of both grades: not yet signed off.** In `make signoff` (commit b329e93)
-  each top passed 29 checks and failed only routing, and routing failed only
-  because its pending row, the marker of run M17 or G8, had nothing left under
-  it: both markers are gone, and `signoff/pending` is now empty. The `--release`
-  runs of the tops at commit 4b3f0d4 had not ended when this was written: g1063's
-  first one was killed by the machine running out of memory after 23 checks had
-  passed, routing among them, and its second and g1134's were still running.
-  `--record` was not run on the tops (stopped for memory), and the slices' rows
-  in `runs/signoff.csv` are run M17's, whose slice layouts M18 and G9 repeat.
+- **g1134's top: SIGNOFF PASS** with `signoff run --release` at commit 4b3f0d4
+  (30 passed; run G9).
+- **g1063's top: not yet signed off.** In `make signoff` (commit b329e93) each top
+  passed 29 checks and failed only routing, and routing failed only because its
+  pending row, the marker of run M17 or G8, had nothing left under it: both
+  markers are gone, and `signoff/pending` is now empty. g1063's first `--release`
+  run of the top was killed by the machine running out of memory after 23 checks
+  had passed, routing among them, and its second had not ended when this was
+  written. `--record` was not run on the tops (stopped for memory), and the
+  slices' rows in `runs/signoff.csv` are run M17's, whose slice layouts M18 and
+  G9 repeat.
 - Both builds passed the package check, its fault test and the project's other
   checks: flat timing, level report, trunk reports with the new corner count,
   scan shift and four-state (`runs/reports/rel12/m18_make_signoff.txt`,
@@ -212,11 +215,10 @@ gone; the mutant that survived in the grade's draw, now caught by the stall run.
 
 Open, and why release 1.2 is not complete:
 
-- Neither top has shown SIGNOFF PASS in one run at the release state. Runs M18
-  and G9 passed every check of both tops but routing, which failed only on the
-  pending rows of the two markers, now gone; the tops' `--release` runs had not
-  ended (g1063's first was killed for memory), and `--record` was not run on this
-  build.
+- g1063's top has not shown SIGNOFF PASS in one run at the release state. Run
+  M18 passed every check of it but routing, which failed only on the pending row
+  of M17's marker, now gone; its `--release` run had not ended (the first was
+  killed for memory), and `--record` was not run on this build.
 - g1063's top hold at FF is thin: +0.5 ps on a scan path (`cap_done_q[3]` to the
   scan input of `u_engine.u_mac.value_q[31]`, run M18, as M17).
 - DRC windows of M18 and G9: the default draw only; g1134's seeds to reach
