@@ -210,7 +210,7 @@ HEAD, the slice's sign-off (run M18, also with `--release`).
 
 Closed for g1134: timing at 881 ps at both levels and flat, with no RTL change;
 the grade's period goal; the IR-drop sum per rail; the package check against
-g1063's views; the slice's sign-off (run G9, also with `--release`), with release 1.1's leaf-wire misses
+g1063's views; the sign-off of both levels (run G9, SIGNOFF PASS with `--release`), with release 1.1's leaf-wire misses
 gone; the mutant that survived in the grade's draw, now caught by the stall run.
 
 Open, and why release 1.2 is not complete:
