@@ -11,16 +11,15 @@ beyond those.
 The cluster comes in two speed grades, ``g1063`` (941 ps) and ``g1134`` (881 ps),
 with the same function, pins, outline and power grid. The sections below describe
 g1063, and `Speed grade g1134`_ gives what differs for the other grade. Figures
-of g1063 marked as from the current build come from run M13, the Release 1.1
-build of g1063 from a clean clone, which repeated the layouts and figures of run
-M10 (Release 1.0, commit 09552c4), and are taken from the report of its hand-off
-check (`Rebuilding the views`_) and from the manifest of its package. The check
-passed. In that build the clock trunks of both levels are laid by script
-(Crinoid-NNE plan, Clocking). The figures change with every rebuild of the
-clock trees and are refreshed from that report. Release 1.2 moved both grades'
-clock trees; its figures are in `Release 1.2 figures`_, and the tables of the
-other sections keep release 1.1's figures (runs M13 and G4) until they are
-refreshed.
+marked as from the current build are those of release 1.2, whose two grades were
+built from one clean clone of commit f8eb5c6, g1063 as run M19 and g1134 as run
+G10. They are taken from the reports of the two packages' hand-off checks
+(`Rebuilding the views`_), ``runs/reports/rel12/m19_handoff_check.txt`` and
+``runs/reports/rel12/g10_handoff_check.txt``, and from the packages' manifests
+(``runs/reports/rel12/m19_manifest.txt`` and ``g10_manifest.txt``). Both checks
+passed. The clock trunks of both levels are laid by script (Crinoid-NNE plan,
+Clocking). The figures change with every rebuild of the clock trees and are
+refreshed from these reports.
 
 Views
 =====
@@ -213,32 +212,32 @@ carry no derate.
      - hold (ps)
      - clock to output (ps)
    * - ``sample_in``, ``sample_valid``
-     - -70.7
-     - 152.6
+     - -69.6
+     - 136.5
      -
    * - ``soft_out``, ``soft_valid``
      -
      -
-     - 415.3 to 474.4
+     - 408.6 to 467.4
    * - ``wchain_in_data``, ``wchain_in_valid``
-     - -83.3
-     - 136.2
+     - -83.9
+     - 130.1
      -
    * - ``wchain_out_data``, ``wchain_out_valid``
      -
      -
-     - 345.0 to 384.2
+     - 346.5 to 380.3
    * - AHB-Lite inputs
-     - 132.3
-     - 5.6
+     - 129.7
+     - 6.3
      -
    * - AHB-Lite outputs
      -
      -
-     - 176.0 to 209.7
+     - 174.4 to 211.1
 
-The SS view also gives ``scan_en`` a setup arc of 2,465.6 ps and ``core_rst_n`` one
-of 397.9 ps. In functional use ``scan_en`` and ``test_mode`` are held at 0 by case
+The SS view also gives ``scan_en`` a setup arc of 2,472.7 ps and ``core_rst_n`` one
+of 354.5 ps. In functional use ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis, so their arcs apply in the shift modes only, at 10 ns. ``core_rst_n`` is
 timed as an asynchronous input with the maximum delay above.
 
@@ -274,40 +273,46 @@ text by more than 0.01 ps.
      - netlist max (ps)
    * - SS
      - ``core_clk``
-     - 210.7 / 230.3
-     - 253.2 / 276.5
-     - 210.7 / 230.3
-     - 253.2 / 276.5
+     - 214.9 / 234.3
+     - 251.3 / 274.2
+     - 214.9 / 234.3
+     - 251.3 / 274.2
    * - SS
      - ``hclk``
-     - 61.5 / 67.4
+     - 61.2 / 67.1
      - 68.6 / 74.1
-     - 61.5 / 67.4
+     - 61.2 / 67.1
      - 68.6 / 74.1
    * - TT
      - ``core_clk``
-     - 157.3 / 166.4
-     - 196.4 / 207.2
-     - 157.3 / 166.4
-     - 196.4 / 207.2
+     - 160.8 / 169.9
+     - 194.0 / 204.8
+     - 160.8 / 169.9
+     - 194.0 / 204.8
    * - TT
      - ``hclk``
-     - 46.2 / 48.4
-     - 51.3 / 53.5
-     - 46.2 / 48.4
-     - 51.3 / 53.5
+     - 46.0 / 48.2
+     - 51.4 / 53.6
+     - 46.0 / 48.2
+     - 51.4 / 53.6
    * - FF
      - ``core_clk``
-     - 126.9 / 131.0
-     - 163.3 / 169.1
-     - 126.9 / 131.0
-     - 163.3 / 169.1
+     - 129.7 / 134.1
+     - 160.9 / 166.7
+     - 129.7 / 134.1
+     - 160.9 / 166.7
    * - FF
      - ``hclk``
-     - 37.6 / 38.5
-     - 41.8 / 42.8
-     - 37.6 / 38.5
-     - 41.8 / 42.8
+     - 37.4 / 38.3
+     - 41.9 / 42.9
+     - 37.5 / 38.3
+     - 41.9 / 42.9
+
+Release 1.2 moved the clock trees of both grades, because their leaf wires were
+laid again clear of other pins' access. Against release 1.1 (run M13), every
+``core_clk`` figure above moved by less than 5 ps and every ``hclk`` figure by less
+than 0.5 ps. A lane's clock tree is therefore balanced from the views of the
+release that its timing reads.
 
 Resets
 ------
@@ -368,23 +373,23 @@ uncertainty.
      - setup slack (ps)
      - hold slack (ps)
    * - SS
-     - 345.0 to 384.2
-     - -83.3
-     - 136.2
-     - 612.1
-     - 200.8
+     - 346.5 to 380.3
+     - -83.9
+     - 130.1
+     - 616.7
+     - 208.4
    * - TT
-     - 253.2 to 281.1
-     - -71.1
-     - 108.9
-     - 703.1
-     - 136.3
+     - 254.1 to 275.2
+     - -71.0
+     - 104.5
+     - 708.8
+     - 141.5
    * - FF
-     - 200.4 to 222.4
-     - -62.4
-     - 94.0
-     - 753.0
-     - 98.4
+     - 201.3 to 216.6
+     - -62.3
+     - 91.5
+     - 758.7
+     - 101.9
 
 The first cluster of a lane is the leader (``CTRL.LEADER`` = 1). It ignores
 ``wchain_in``, whose pins the lane ties to 0, and its engine drives the chain. The
@@ -499,16 +504,17 @@ rails.
 The static IR-drop limit of 2.5% of the supply is split as 1.0% inside a slice,
 from its M6 pins to its rails, and 1.5% at the top, from the M9 straps to the
 slices' pins and the top's rails (Crinoid-NNE plan, Power grid). The shares are
-counted against the SS supply of 0.63 V. In run M10, sign-off measured the largest
-drop on ``VDD``, 3.91 mV in the slice (0.62%) and 6.74 mV at the top (1.07%).
-Sign-off states the same drops against the typical 0.70 V, as 0.56% and 0.96%.
-The two drops add: the measured sum is 1.69% on ``VDD`` and 1.55% on ``VSS``
-(``make level-report``, run M10), but the two shares take the whole 2.5% from the
-cluster's M9 straps to any cell, so no share of the limit is left to the lane. The lane's own drop above M9
-comes on top and must be budgeted by the chip.
+counted against the SS supply of 0.63 V. In run M19, sign-off measured the largest
+drop on ``VDD``, 3.91 mV in the slice (0.62%) and 6.74 mV at the top (1.07%), as
+in run M10. Sign-off states the same drops against the typical 0.70 V, as 0.56%
+and 0.96%. The two drops add, and their sum is 1.69% on ``VDD`` and 1.55% on
+``VSS`` (``make level-report``, run M19). The two shares take the whole 2.5% from
+the cluster's M9 straps to any cell, however, so no share of the limit is left to
+the lane. The lane's own drop above M9 comes on top and must be budgeted by the
+chip.
 
-With the testbench's workload at the typical corner, the top's sign-off run of
-run M10 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
+With the testbench's workload at the typical corner, the top's sign-off of run
+M19 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
 SRAMs are counted at the specification's 2 or 3 mW each, so the power and the
 IR-drop figures are estimates.
 
@@ -546,15 +552,17 @@ The grade ``g1134`` is the cluster for 113.4375 GBd lanes. ``core_clk`` runs at
 is as in g1063: the pins and their layers, the outline, the power grid and its
 pins, ``hclk`` at 2.5 ns, scan shift at 10 ns, the port budgets in nanoseconds,
 the transition limits and the 12-cycle latency. Figures in this section come from
-run G4, the build of the grade in the same clean clone as run M13. The grade is
-not signed off: its layouts fail sign-off's routing, DRC and LVS checks on three
-shorts and one corner spacing (README, What is closed and what is open), and its
-views are given here so that a lane can be planned with them.
+run G10, the build of the grade in the same clean clone as run M19. Its package
+check found the LEF views of both levels to match g1063's in size, pins and
+obstruction layers. Both levels of the grade pass sign-off in that run
+(``runs/reports/rel12/g10_make_signoff.txt``).
 
 A lane uses one grade for all its clusters. Its timing must read the package of
 that grade, and its clock tree is balanced from that grade's views, because each
 grade builds its own trees. The insertion delays of g1134, without derate, rise
-and fall, and their difference from g1063's (g1134 less g1063) are below.
+and fall, and their difference from g1063's (g1134 less g1063, runs G10 and M19)
+are below. The check takes each difference before rounding, so it may differ by
+0.1 ps from the difference of the rounded figures.
 
 .. list-table::
    :header-rows: 1
@@ -569,49 +577,85 @@ and fall, and their difference from g1063's (g1134 less g1063) are below.
    * - ``nne_cluster``
      - SS
      - ``core_clk``
-     - 212.5 / 231.8
-     - 251.2 / 274.0
-     - +1.8 / +1.5
-     - -2.0 / -2.5
+     - 209.6 / 229.2
+     - 250.9 / 275.2
+     - -5.2 / -5.1
+     - -0.4 / +1.0
    * - ``nne_cluster``
      - SS
      - ``hclk``
-     - 61.6 / 67.5
-     - 69.4 / 74.8
+     - 60.8 / 66.8
+     - 68.7 / 74.2
+     - -0.4 / -0.4
      - +0.1 / +0.1
-     - +0.7 / +0.7
    * - ``nne_cluster``
      - TT
      - ``core_clk``
-     - 158.4 / 167.3
-     - 194.8 / 205.3
-     - +1.1 / +0.9
-     - -1.6 / -1.9
+     - 156.2 / 165.2
+     - 194.0 / 204.4
+     - -4.6 / -4.7
+     - -0.0 / -0.4
    * - ``nne_cluster``
      - TT
      - ``hclk``
-     - 46.2 / 48.5
-     - 52.0 / 54.2
-     - +0.0 / +0.0
-     - +0.6 / +0.7
+     - 45.7 / 47.9
+     - 51.5 / 53.7
+     - -0.3 / -0.3
+     - +0.1 / +0.1
    * - ``nne_cluster``
      - FF
      - ``core_clk``
-     - 127.4 / 131.6
-     - 162.3 / 167.8
-     - +0.5 / +0.6
-     - -1.0 / -1.3
+     - 125.7 / 129.8
+     - 161.3 / 166.8
+     - -4.1 / -4.3
+     - +0.3 / +0.1
    * - ``nne_cluster``
      - FF
      - ``hclk``
-     - 37.6 / 38.5
-     - 42.4 / 43.4
-     - +0.0 / +0.0
-     - +0.6 / +0.6
+     - 37.3 / 38.1
+     - 42.1 / 43.1
+     - -0.2 / -0.2
+     - +0.2 / +0.2
+
+The largest setup and hold values and the clock-to-output range at 4 fF in the SS
+view of g1134 are below, without derate. The same view gives ``scan_en`` a setup
+arc of 2,453.5 ps and ``core_rst_n`` one of 353.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup (ps)
+     - hold (ps)
+     - clock to output (ps)
+   * - ``sample_in``, ``sample_valid``
+     - -64.7
+     - 152.8
+     -
+   * - ``soft_out``, ``soft_valid``
+     -
+     -
+     - 416.7 to 470.9
+   * - ``wchain_in_data``, ``wchain_in_valid``
+     - -76.9
+     - 121.3
+     -
+   * - ``wchain_out_data``, ``wchain_out_valid``
+     -
+     -
+     - 344.4 to 372.4
+   * - AHB-Lite inputs
+     - 128.5
+     - 5.3
+     -
+   * - AHB-Lite outputs
+     -
+     -
+     - 174.5 to 210.7
 
 The weight chain between two g1134 clusters, with the same clock arrival at both
-clock pins, no wire and no derate, at 881 ps with 28 ps of setup and 8 ps of hold
-uncertainty:
+clock pins, no wire and no derate, leaves the slacks below at 881 ps with 28 ps of
+setup and 8 ps of hold uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -623,86 +667,29 @@ uncertainty:
      - setup slack (ps)
      - hold slack (ps)
    * - SS
-     - 344.2 to 373.4
-     - -77.2
-     - 120.0
-     - 556.8
-     - 216.1
+     - 344.4 to 372.4
+     - -76.9
+     - 121.3
+     - 557.4
+     - 215.1
    * - TT
-     - 252.5 to 272.7
-     - -67.9
-     - 98.5
-     - 648.3
-     - 146.0
+     - 252.6 to 270.4
+     - -67.7
+     - 99.7
+     - 650.3
+     - 144.8
    * - FF
-     - 200.2 to 215.6
+     - 200.0 to 213.5
      - -60.2
-     - 87.5
-     - 697.7
-     - 104.7
+     - 88.6
+     - 699.8
+     - 103.4
 
-The cluster draws 115.7 mW in the sign-off power run at 881 ps, against 110.0 mW
-for g1063, of which each slice draws 25.9 mW (24.6 mW). The static IR drop sums
-to 1.75% on ``VDD`` and 1.60% on ``VSS`` (``make level-report``), inside the 2.5%
-and inside each level's share. Both figures are estimates, for the reasons given
-in `Power`_.
-
-Release 1.2 figures
-===================
-
-Release 1.2 (runs M18 for g1063 and G9 for g1134) laid every clock leaf wire
-away from other pins' access, which moved both grades' trees and the top's
-placement against the slice's new views. Its package checks passed
-(``runs/reports/rel12/m18_handoff_check.txt`` and
-``runs/reports/rel12/g9_handoff_check.txt``, the reports in full). Insertion
-delays at the ports, without derate, rise / fall, ps, beside release 1.1's g1063
-(run M13):
-
-.. list-table::
-   :header-rows: 1
-
-   * - level, corner, clock
-     - M18 min
-     - M18 max
-     - G9 min
-     - G9 max
-     - M13 min
-     - M13 max
-   * - ``nne_cluster`` SS ``core_clk``
-     - 214.9 / 234.3
-     - 251.3 / 274.2
-     - 209.6 / 229.2
-     - 250.9 / 275.2
-     - 210.7 / 230.3
-     - 253.2 / 276.5
-   * - ``nne_cluster`` FF ``core_clk``
-     - 129.7 / 134.1
-     - 160.9 / 166.7
-     - 125.7 / 129.8
-     - 161.3 / 166.8
-     - 126.9 / 131.0
-     - 163.3 / 169.1
-   * - ``nne_cluster`` SS ``hclk``
-     - 61.2 / 67.1
-     - 68.6 / 74.1
-     - 60.8 / 66.8
-     - 68.7 / 74.2
-     - 61.5 / 67.4
-     - 68.6 / 74.1
-   * - ``nne_slice`` SS ``core_clk``
-     - 152.4 / 170.3
-     - 175.0 / 191.5
-     - 152.8 / 170.8
-     - 174.7 / 190.7
-     - (release 1.1 tables)
-     - (release 1.1 tables)
-
-g1134 less g1063 (G9 less M18), from G9's package check: ``core_clk`` at the top
--5.2 / -5.1 ps at SS min, -0.4 / +1.0 ps at SS max, -4.1 / -4.3 ps at FF min,
-+0.3 / +0.1 ps at FF max; ``hclk`` within 0.4 ps. Both packages' LEF views match
-in size, pins and obstruction layers. The port arcs of both grades are in the
-same reports; they differ from release 1.1's by a few picoseconds, and the lane's
-timing must read the package of the release it uses.
+In the sign-off power run of G10 at 881 ps the cluster draws 115.7 mW and each
+slice 25.9 mW, against 110.0 mW and 24.6 mW for g1063 in run M19. The static IR
+drop of G10 sums to 1.75% on ``VDD`` and 1.60% on ``VSS``
+(``make level-report``), inside the 2.5% and inside each level's share. Both
+figures are estimates, for the reasons given in `Power`_.
 
 Rebuilding the views
 ====================

@@ -502,6 +502,55 @@ there are run M17's, whose slice layouts M18 and G9 repeat (same trunk databases
 byte for byte in the scratch build, same sign-off figures). Too many runs shared
 the machine: two builds' own checks, four release runs, four record runs and CI.
 
+Runs M19 and G10: the release
+=============================
+
+The machine had been replaced, so nothing of M18 or G9 was left. In a clean
+clone of commit f8eb5c6 under the same parent folder as the locked limits, with
+``build/`` a link to an empty folder, from 19:38 UTC::
+
+    make signoff THREADS=8
+    make signoff GRADE=g1134 THREADS=8                      (started 80 s later)
+    signoff run signoff/<config>.toml --release -j 3 (slices) or -j 4 (tops) --out build/signoff/<config>_release
+    signoff run signoff/<config>.toml --record -j 5 --out build/signoff/<config>_record     (one at a time)
+    signoff run signoff/nne_slice_g1134.toml --only drc --seed N -j 2 --out build/signoff/drc_nne_slice_g1134_seedN
+    signoff run signoff/nne_cluster_g1134.toml --only drc --seed N -j 3 --out build/signoff/drc_nne_cluster_g1134_seedN
+    make slice-stage-table STAGE=routed, make cluster-stage-table STAGE=routed   (both grades)
+
+g1134's package step was held, outside make, until g1063's package check had
+written its report; it was not needed, since g1063's check ended first. The four
+``--release`` runs ran side by side once both ``make signoff`` runs had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - M19 (g1063)
+     - G10 (g1134)
+   * - build to GDS with package check, fault test
+     - PASS (2215 s), PASS (107 s)
+     - PASS (2366 s), PASS (107 s)
+   * - slice sign-off in ``make signoff``
+     - SIGNOFF PASS, 29 passed (456 s)
+     - SIGNOFF PASS, 29 passed (475 s)
+   * - top sign-off in ``make signoff``
+     - SIGNOFF PASS, 30 passed (825 s)
+     - SIGNOFF PASS, 30 passed (820 s)
+   * - own checks in ``make signoff``
+     - 11 of 11 passed
+     - 11 of 11 passed
+   * - slice ``--release``
+     - SIGNOFF PASS, 29 passed (1236 s)
+     - SIGNOFF PASS, 29 passed (1303 s)
+   * - top ``--release``
+     - SIGNOFF PASS, 30 passed (1635 s)
+     - SIGNOFF PASS, 30 passed (1614 s)
+
+The package check reports of M19 and G10 are those of M18 and G9, line for line,
+apart from the package folder (``runs/reports/rel12/m19_handoff_check.txt``,
+``g10_handoff_check.txt``, with the manifests beside them), and every sign-off
+figure is M18's and G9's. The figures are in the tables below.
+
 What was not run
 ================
 

@@ -23,35 +23,23 @@ has the same floorplan, is in [Status](#status).
 
 ## Status
 
-Release 1.2 (runs M18 for g1063 and G9 for g1134, `runs/2026-12-22-release-1.2.rst`)
-is not complete: both slices and g1134's top are signed off (SIGNOFF PASS with
-`signoff run --release`), and g1063's top passed every sign-off check but has not
-yet shown SIGNOFF PASS in one run. The layouts were built in one clean clone of
-commit b329e93; the commits after it change only documents, records and
-`signoff/pending`. Release 1.1 (commit 91497e9, run M13) stays the released state
-of g1063.
+**Release 1.2 is commit f8eb5c6** (runs M19 for g1063 and G10 for g1134,
+`runs/2026-12-22-release-1.2.rst`). Both grades are signed off at both levels:
+a clean clone of that commit, with `build/` empty, gave SIGNOFF PASS for all four
+configurations in `make signoff` (the locked limits compared) and again with
+`signoff run --release`. The commits after it change only documents and records.
 
-- **Slices of both grades: SIGNOFF PASS** in `make signoff` (29 checks each, the
-  locked limits compared) and again with `signoff run --release` at commit 4b3f0d4.
-- **g1134's top: SIGNOFF PASS** with `signoff run --release` at commit 4b3f0d4
-  (30 passed; run G9).
-- **g1063's top: not yet signed off.** In `make signoff` (commit b329e93) each top
-  passed 29 checks and failed only routing, and routing failed only because its
-  pending row, the marker of run M17 or G8, had nothing left under it: both
-  markers are gone, and `signoff/pending` is now empty. g1063's first `--release`
-  run of the top was killed by the machine running out of memory after 23 checks
-  had passed, routing among them, and its second had not ended when this was
-  written. `--record` was not run on the tops (stopped for memory), and the
-  slices' rows in `runs/signoff.csv` are run M17's, whose slice layouts M18 and
-  G9 repeat.
-- Both builds passed the package check, its fault test and the project's other
-  checks: flat timing, level report, trunk reports with the new corner count,
-  scan shift and four-state (`runs/reports/rel12/m18_make_signoff.txt`,
-  `g9_make_signoff.txt`).
-- CI (`bash .ci/run`, the test command) passed on a fresh clone of commit 1f067a7
-  with an empty HOME: 17 passed, 0 failed, in 2,480 s at THREADS=4 on a machine
-  loaded by the sign-off runs. The later commits change only documents and
-  records.
+- `make signoff` (13 of 13 steps passed for each grade): slice SIGNOFF PASS, 29
+  passed; top SIGNOFF PASS, 30 passed; package check, fault test, flat timing,
+  level report, trunk reports, scan shift and four-state all pass
+  (`runs/reports/rel12/m19_make_signoff.txt`, `g10_make_signoff.txt`).
+- `signoff run --release` on `nne_slice`, `nne_slice_g1134`, `nne_cluster` and
+  `nne_cluster_g1134`: SIGNOFF PASS on each.
+- g1063 moved from release 1.1 (M13) because its leaf wires were laid again off
+  other pins' access; it is signed off again, and M19 repeats run M18's figures
+  and package check exactly.
+- `--record` rows and DRC seeds on g1134's layouts were still running when this
+  was written.
 
 What changed in the flow and the bench, and why:
 
