@@ -502,6 +502,29 @@ there are run M17's, whose slice layouts M18 and G9 repeat (same trunk databases
 byte for byte in the scratch build, same sign-off figures). Too many runs shared
 the machine: two builds' own checks, four release runs, four record runs and CI.
 
+What M18 and G9 left open
+=========================
+
+At the time M18 and G9 were recorded:
+
+- SIGNOFF PASS of g1063's top in one run at the release state: its ``--release``
+  run had not ended when this record was written (above). g1134's top gave
+  SIGNOFF PASS with ``--release``.
+- ``--record`` on any configuration of this build.
+- DRC beyond the default draw on the layouts of M18 and G9: the default draw
+  passed at both levels of both grades, with no judged marker. The seeds that
+  would bring g1134's coverage to g1063's (80 of 88 windows in the slice, 320 of
+  384 at the top) were not run for want of time; on G8's slice, seeds 2 to 5 had
+  covered 72 of 88 windows (``runs/reports/rel12/g8_slice_drc_windows.txt``).
+- The worst FF hold path per level and the top's ``sample_in`` hold at FF beside
+  G4's figures, from ``make slice-stage-table`` and ``make cluster-stage-table``:
+  not run on M18 or G9. Flat timing gives, in ``shift_fresh`` at FF, hold +7.7 ps
+  inside the slice, +39.6 ps on the crossing from ``sample_q`` into the slice and
+  +6.9 ps at the top in M18, and +8.7, +37.5 and +9.1 ps in G9
+  (``make flat-timing``).
+- CI ran on commit 1f067a7 (17 passed, 0 failed, 2480 s, empty HOME,
+  THREADS=4); the commits after it change only documents and records.
+
 Runs M19 and G10: the release
 =============================
 
@@ -517,9 +540,12 @@ clone of commit f8eb5c6 under the same parent folder as the locked limits, with
     signoff run signoff/nne_cluster_g1134.toml --only drc --seed N -j 3 --out build/signoff/drc_nne_cluster_g1134_seedN
     make slice-stage-table STAGE=routed, make cluster-stage-table STAGE=routed   (both grades)
 
-g1134's package step was held, outside make, until g1063's package check had
-written its report; it was not needed, since g1063's check ended first. The four
-``--release`` runs ran side by side once both ``make signoff`` runs had ended.
+A watcher outside make was ready to hold g1134's package step until g1063's
+package check had written its report. g1063's check ended first, so it never
+acted. The four ``--release`` runs ran side by side once both ``make signoff``
+runs had ended, and the ``--record`` runs one at a time after them, since each
+rewrites ``runs/signoff.csv``. The DRC draws ran beside them, the g1063 ones once
+g1134's had ended, with the same commands and the configurations of g1063.
 
 .. list-table::
    :header-rows: 1
@@ -551,23 +577,83 @@ apart from the package folder (``runs/reports/rel12/m19_handoff_check.txt``,
 ``g10_handoff_check.txt``, with the manifests beside them), and every sign-off
 figure is M18's and G9's. The figures are in the tables below.
 
-What was not run
-================
+Sign-off figures, with release 1.1's G4 where g1134 is compared (``--release``
+runs; the stage tables are ``make slice-stage-table`` and ``make
+cluster-stage-table`` on the routed databases, ``runs/reports/rel12/*_stage_table.txt``):
 
-- SIGNOFF PASS of g1063's top in one run at the release state: its ``--release``
-  run had not ended when this record was written (above). g1134's top gave
-  SIGNOFF PASS with ``--release``.
-- ``--record`` on any configuration of this build.
-- DRC beyond the default draw on the layouts of M18 and G9: the default draw
-  passed at both levels of both grades, with no judged marker. The seeds that
-  would bring g1134's coverage to g1063's (80 of 88 windows in the slice, 320 of
-  384 at the top) were not run for want of time; on G8's slice, seeds 2 to 5 had
-  covered 72 of 88 windows (``runs/reports/rel12/g8_slice_drc_windows.txt``).
-- The worst FF hold path per level and the top's ``sample_in`` hold at FF beside
-  G4's figures, from ``make slice-stage-table`` and ``make cluster-stage-table``:
-  not run on M18 or G9. Flat timing gives, in ``shift_fresh`` at FF, hold +7.7 ps
-  inside the slice, +39.6 ps on the crossing from ``sample_q`` into the slice and
-  +6.9 ps at the top in M18, and +8.7, +37.5 and +9.1 ps in G9
-  (``make flat-timing``).
-- CI ran on commit 1f067a7 (17 passed, 0 failed, 2480 s, empty HOME,
-  THREADS=4); the commits after it change only documents and records.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M19 (g1063)
+     - G10 (g1134)
+     - G4 (g1134, release 1.1)
+   * - slice setup, worst path at SS
+     - +15.7 ps
+     - +30.0 ps
+     - +29.8 ps
+   * - slice hold, worst path at FF (every mode)
+     - +5.5 ps, ``sum1_q[11]`` to the scan input of ``window_q[0][350]``
+     - +7.1 ps, ``cap_done`` to the scan input of ``cap_batch_q[1]``
+     - +7.1 ps
+   * - slice hold from ``sum1_q`` at FF (stage table)
+     - +5.5 ps
+     - +11.7 ps
+     - +11.7 ps
+   * - top setup
+     - +78.6 ps
+     - +42.7 ps
+     - +42.6 ps
+   * - top hold, worst path at FF (``func`` and ``shift``)
+     - +0.5 ps, ``cap_done_q[3]`` to the scan input of ``u_engine.u_mac.value_q[31]``
+     - +4.2 ps, ``sample_in[3]`` to ``sample_q[3]``
+     - +8.1 ps
+   * - top ``sample_in`` hold at FF, the top alone (stage table)
+     - +14.5 ps
+     - +4.5 ps (``sample_in[3]``)
+     - +13.0 ps (``sample_in[6]``)
+   * - flat timing, ``func`` at SS and FF: setup, hold
+     - +15.6, +1.8 ps
+     - +29.9, +3.5 ps
+     - +29.8, +7.1 ps
+   * - SLVT share: slice, top's own cells, cluster with slices
+     - 0.1%, 0.1%, 0.1%
+     - 0.9% (292), 0.2% (27), 0.9%
+     - 0.9% (292), 0.3% (38), 0.9%
+   * - slice skew and mean insertion at SS (sign-off)
+     - 15.6 ps, 188.4 ps
+     - 14.3 ps, 189.4 ps
+     - 14.3 ps
+   * - slice ``core_clk`` latency at SS, rise, earliest to latest register (stage table)
+     - 165.0 to 213.3 ps
+     - 165.8 to 213.4 ps
+     - 165.8 to 213.4 ps
+   * - top skew and mean insertion at SS (sign-off)
+     - 16.2 ps, 262.0 ps
+     - 30.1 ps, 257.0 ps
+     - not in release 1.1's excerpts
+   * - top ``core_clk`` latency at SS, rise, earliest to latest register (stage table)
+     - 232.0 to 296.1 ps
+     - 226.2 to 301.3 ps
+     - 228.7 to 298.3 ps
+   * - power, slice and cluster
+     - 24.59 and 110.0 mW
+     - 25.94 and 115.69 mW
+     - 25.94 and 115.72 mW
+   * - static IR drop, sum of both levels, ``VDD`` and ``VSS``
+     - 1.69% and 1.55%
+     - 1.75% and 1.60%
+     - 1.75% and 1.60%
+
+The stage tables' latency ranges include the SRAMs' clock pins and the
+registers behind clock gates, which sign-off's skew leaves out. The insertion
+delays at the cluster's ports, per corner, and g1134's differences from g1063's
+are in the integration notes, taken from the two package checks.
+
+g1134's top hold at ``sample_in`` fell from +13.0 ps to +4.5 ps at the top alone.
+In G10 the path runs through three buffers (``hold7841``, ``wire5012``,
+``place6796``) from the pin to ``sample_q[3]``, whose clock arrives at 166.9 ps
+at FF through the register tree's delay buffers, against 135.3 ps at the register
+that the input delay counts from. G4's path report was not kept, so what moved
+was not traced. The path passes sign-off's hold with the 8 ps uncertainty
+included, and stays listed as a small margin.

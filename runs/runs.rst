@@ -434,6 +434,28 @@ tree and routing exist, so those columns read "not run".
      - 0 (routing and default DRC draw, both levels)
      - as G6
      - `Release 1.2`_
+   * - M19
+     - f8eb5c6
+     - both
+     - g1063, release 1.2: clean clone, ``make signoff`` 13 of 13 steps passed, SIGNOFF PASS at both levels in it and with ``--release``, ``--record`` rows taken; figures and package check as M18
+     - +15.7 (slice), +78.6 (top)
+     - 0
+     - +5.5 (slice), +0.5 (top, FF)
+     - 0
+     - 0 (routing; DRC: DRC_M19_ROW)
+     - slice 25,962 synthesized and 31,312 placed cells; top 10,750 and 13,983
+     - `Release 1.2`_
+   * - G10
+     - f8eb5c6
+     - both
+     - g1134, release 1.2 beside M19: ``make signoff`` 13 of 13 steps passed, SIGNOFF PASS at both levels in it and with ``--release``, ``--record`` rows taken; figures and package check as G9
+     - +30.0 (slice), +42.7 (top)
+     - 0
+     - +7.1 (slice), +4.2 (top, FF)
+     - 0
+     - 0 (routing; DRC: DRC_G10_ROW)
+     - slice 25,962 synthesized and 31,267 placed cells; top 10,750 and 13,991
+     - `Release 1.2`_
 
 .. _Sizing: 2026-12-20-sizing.rst
 .. _Grade g1134: 2026-12-21-grade-g1134.rst

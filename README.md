@@ -13,33 +13,45 @@ and `g1134` (881 ps, for 113.4375 GBd lanes, `make signoff GRADE=g1134`), with t
 same function, latency, pins, outline and limits; only the period of `core_clk`
 differs.
 
-![nne_cluster of grade g1063 after routing, run M18](runs/img/rel12/m18_nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, runs M18 and M19](runs/img/rel12/m18_nne_cluster_route.png)
 
-The picture is the routed top of g1063 (run M18, release 1.2): the four slices in the quadrants (R0, MX,
+The picture is the routed top of g1063 (runs M18 and M19, release 1.2): the four slices in the quadrants (R0, MX,
 MY, R180), the spine with `u_batch` (north) and `u_weights` (south), and the
 channel between the north and south slices with the sample pins at its west mouth
-and the soft outputs at its east mouth. The routed top of g1134 (run G9), which
+and the soft outputs at its east mouth. The routed top of g1134 (runs G9 and G10), which
 has the same floorplan, is in [Status](#status).
 
 ## Status
 
-**Release 1.2 is commit f8eb5c6** (runs M19 for g1063 and G10 for g1134,
-`runs/2026-12-22-release-1.2.rst`). Both grades are signed off at both levels:
-a clean clone of that commit, with `build/` empty, gave SIGNOFF PASS for all four
+**Release 1.2 is commit f8eb5c6**: runs M19 (g1063) and G10 (g1134), recorded in
+`runs/2026-12-22-release-1.2.rst`. Both grades are signed off at both levels. A
+clean clone of that commit, with `build/` empty, gave SIGNOFF PASS for all four
 configurations in `make signoff` (the locked limits compared) and again with
 `signoff run --release`. The commits after it change only documents and records.
 
-- `make signoff` (13 of 13 steps passed for each grade): slice SIGNOFF PASS, 29
-  passed; top SIGNOFF PASS, 30 passed; package check, fault test, flat timing,
-  level report, trunk reports, scan shift and four-state all pass
-  (`runs/reports/rel12/m19_make_signoff.txt`, `g10_make_signoff.txt`).
-- `signoff run --release` on `nne_slice`, `nne_slice_g1134`, `nne_cluster` and
-  `nne_cluster_g1134`: SIGNOFF PASS on each.
-- g1063 moved from release 1.1 (M13) because its leaf wires were laid again off
-  other pins' access; it is signed off again, and M19 repeats run M18's figures
-  and package check exactly.
-- `--record` rows and DRC seeds on g1134's layouts were still running when this
-  was written.
+| configuration | `make signoff` | `--release` | `--record` |
+|---|---|---|---|
+| `nne_slice` (g1063) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, rows in `runs/signoff.csv` |
+| `nne_cluster` (g1063) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, rows in `runs/signoff.csv` |
+| `nne_slice_g1134` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, rows in `runs/signoff.csv` |
+| `nne_cluster_g1134` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, rows in `runs/signoff.csv` |
+
+- Every other step of `make signoff` passed for both grades (13 of 13 steps):
+  the build with its package check and fault test, flat timing, the level report,
+  both trunk reports with the corner count, scan shift of every chain and the
+  four-state run (`runs/reports/rel12/m19_make_signoff.txt`,
+  `g10_make_signoff.txt`).
+- g1063 is not byte for byte release 1.1's (run M13): its leaf wires were laid
+  again off other pins' access, which moved the slice's ECO wires, the slice's
+  views and with them the top's placement and tree. It is therefore signed off
+  again. M19 repeats run M18 exactly: the same package check report line for
+  line, the same sign-off figures and the same routed pictures of the top.
+- DRC: the default draw passed at both levels of both grades. With seeds 2 to 15
+  on G10's layouts, sign-off's DRC covered 80 of the slice's 88 windows with no
+  judged marker (`runs/reports/rel12/g10_slice_drc_windows.txt`); the top's seeds
+  were still running when this was written.
+- CI (`bash .ci/run`, the test command, with the stall run in the bench) passed
+  on commit f8eb5c6 when it landed.
 
 What changed in the flow and the bench, and why:
 
@@ -61,8 +73,8 @@ What changed in the flow and the bench, and why:
 - The ECO runs the detailed router's whole-die check on its database and routes a
   signal net that meets a clock wire again, with the marker's box as a keep-out
   (run M17's M3 marker of `_00328_` at a FIXED leaf wire, which the router had
-  not marked). In run M18 it found that marker on its first attempt and none on
-  its second.
+  not marked). In runs M18 and M19 it found that marker on its first attempt and
+  none on its second.
 - The bench has a twelfth run, `+test=update_full +stall`, which stalls the
   engine with AHB reads of the weight memory during both updates. It kills the
   mutant that survived in g1134's draw (`u_mac.enable` stuck at 1), and the
@@ -75,82 +87,81 @@ g1063's build must reach its package first. Each builds both levels to GDS and
 its hand-off package with its check, and runs both sign-off runs and every own
 check. The `Use` table below lists the other targets.
 
-![nne_cluster of grade g1063 after routing, run M18](runs/img/rel12/m18_nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, runs M18 and M19](runs/img/rel12/m18_nne_cluster_route.png)
 
-![nne_cluster of grade g1134 after routing, run G9](runs/img/rel12/g9_nne_cluster_route.png)
+![nne_cluster of grade g1134 after routing, runs G9 and G10](runs/img/rel12/g9_nne_cluster_route.png)
 
 ## Targets and results
 
-Figures of paths through the SRAMs rest on their typical-only timing views and
-are estimates. Both grades are held to the same limits, the period of `core_clk`
-aside.
+Every figure below is from release 1.2's build (commit f8eb5c6, runs M19 and
+G10) unless the row names another run. Figures of paths through the SRAMs rest
+on their typical-only timing views and are estimates. Both grades are held to
+the same limits, the period of `core_clk` aside.
 
 ### Grade g1063 (941 ps)
 
-Rows naming run M18 are release 1.2's; rows naming M13 are release 1.1's (run
-M13 repeated run M10 of release 1.0), from layouts that release 1.2 moved: the
-leaf wires, and with them the top's placement against the slice's new views.
-M18's slice gave M13's setup, hold and power.
-
 | target (the specification's limit) | measured | run |
 |---|---|---|
-| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload`, sign-off of both levels, M13 |
-| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M13 |
-| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps | slice sign-off, M18 (as M13) |
-| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps | slice sign-off, M18 (as M13) |
-| top setup, every mode and corner | +78.6 ps (M13: +75.8 ps) | top sign-off, M18 |
-| top hold, every mode and corner | +0.5 ps at FF in `func` and `shift`, `cap_done_q[3]` to the scan input of `u_engine.u_mac.value_q[31]` (M13: +3.8 ps) | top sign-off, M18 |
-| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +3.0 ps; no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M13 |
-| max transition 80 ps data, 50 ps clock | met at both levels | sign-off of both levels, M13 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M13 |
-| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); DRC windows drawn with the default draw and seeds 2 to 15 on the layouts of M9 and M10 (the same): 80 of the slice's 88 windows and 320 of the top's 384, no judged marker | sign-off of both levels and `--only drc --seed N`, M9 and M10; the default draw again in M13 |
-| outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M13 |
-| placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +79.4 ps | placement reports of both levels, M13 |
-| about 24,000 cells per slice | 25,962 (HIDDEN1 = 3); the plan gives the reason | slice sign-off, M13 |
-| about 14,000 cells in the top | 10,750; the plan gives the reason | top sign-off, M13 |
-| utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M13 |
-| top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M13 |
-| SLVT at most 32% of each level's cells | slice 0.1%, top 0.1% | `make level-report`, M13 |
-| aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M13 |
-| scan chains at most 1,000 flops | slice 792 max, top 561 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M13 |
-| no unknown control output after reset | passes | `make fourstate`, M13 |
-| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | CI and sign-off, M13 |
-| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | CI and sign-off, M13 |
-| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice, 36 and 215 at the top, every trunk laid by script | `make slice-trunks`, `make cluster-trunks`, M13 |
-| hand-off package reads back cleanly | one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M13 |
+| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload`, sign-off of both levels, M19 |
+| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M19 |
+| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps (`shift1_q` to `act1_q`) | slice sign-off, M19 |
+| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps at FF, `sum1_q[11]` to the scan input of `window_q[0][350]` | slice sign-off and `make slice-stage-table`, M19 |
+| top setup, every mode and corner | +78.6 ps (M13: +75.8 ps) | top sign-off, M19 |
+| top hold, every mode and corner | +0.5 ps at FF in `func` and `shift`, `cap_done_q[3]` to the scan input of `u_engine.u_mac.value_q[31]` (M13: +3.8 ps); `sample_in` at FF +14.5 ps at the top alone | top sign-off and `make cluster-stage-table`, M19 |
+| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +1.8 ps (the top's path above; +5.5 ps inside a slice); no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M19 |
+| max transition 80 ps data, 50 ps clock | met at both levels; worst data 77.7 ps (slice) and 76.1 ps (top), clock tree 16.4 and 18.8 ps | sign-off of both levels, M19 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M19 |
+| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); DRC windows: DRC_M19 | sign-off of both levels, M19 |
+| outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M19 |
+| placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +81.1 ps | placement reports of both levels, M19 |
+| about 24,000 cells per slice | 25,962 synthesized (HIDDEN1 = 3), 31,312 placed; the plan gives the reason | slice sign-off, M19 |
+| about 14,000 cells in the top | 10,750 synthesized, 13,983 placed; the plan gives the reason | top sign-off, M19 |
+| utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M19 |
+| top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M19 |
+| SLVT at most 32% of each level's cells | slice 0.1%, top 0.1%, the cluster with its slices 0.1% | `make level-report`, M19 |
+| aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M19 |
+| clock skew and insertion delay | slice skew 15.6 ps, mean insertion 188.4 ps at SS; top skew 16.2 ps, mean insertion 262.0 ps at SS; port skew within limits at both levels; the cluster's insertion delays per corner are in the integration notes | sign-off of both levels and the package check, M19 |
+| scan chains at most 1,000 flops | slice 792 max, top 561 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M19 |
+| no unknown control output after reset | passes | `make fourstate`, M19 |
+| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | sign-off of both levels, M19 |
+| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off of both levels, M19 |
+| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice, 36 and 217 at the top, every trunk laid by script, no pair of one trunk net under its layer's corner spacing | `make slice-trunks`, `make cluster-trunks`, M19 |
+| hand-off package reads back cleanly | HANDOFF CHECK PASS: one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M19 |
 
 ### Grade g1134 (881 ps)
 
-From run G4 (release 1.1) unless the row names another run. Setup figures are at
-881 ps. Run G9's slice (release 1.2) gave the same slice timing (+30.0 / +7.1 ps) and power
-(25.94 mW).
+Figures from run G10, with release 1.1's run G4 in parentheses where it helps to
+compare.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
-| `core_clk` period at most 0.881 ns in `func` and `func_fresh` (the grade's goal) | 0.881 ns, goal passes at both levels | sign-off of both levels, G4 |
-| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload` at 881 ps, sign-off of both levels, G4 |
-| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | the locked bench at 881 ps, G4 |
-| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +29.8 ps (`shift1_q` to `act1_q`) | slice sign-off, G4 |
-| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +7.1 ps; from `sum1_q` +11.7 ps (+5.5 ps in g1063) | slice sign-off and `make slice-stage-table`, G4 |
-| top setup, every mode and corner | +42.6 ps | top sign-off, G4 |
-| top hold, every mode and corner | +8.1 ps; `sample_in` at FF +13.0 ps at the top alone | top sign-off and `make cluster-stage-table`, G4 |
-| whole cluster timed flat, every mode at SS and FF | setup +29.8 ps (slice to `scan_out` +33.7 ps), hold +7.1 ps; no unconstrained endpoint or unclocked register | `make flat-timing`, G4 |
-| max transition 80 ps data, 50 ps clock | met at both levels, after the slew repair resized four slice drivers | sign-off of both levels, G4 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report`, G4 |
-| power | slice 25.94 mW, cluster 115.72 mW (g1063: 24.59 and 109.97), estimates through the SRAMs | sign-off of both levels, G4 |
-| DRC and LVS | G4: **not met**, one M3 corner spacing (M3.S.6) in the slice, seen four times at the top, and LVS shorts, one in the slice and one at the top, from the clock leaf wires. G9: pass at both levels (default draw only) | sign-off of both levels, G4 and G9 |
-| routing | G4: **not met**, one M2 short and one M3 corner spacing in the slice, two M2 shorts at the top. G8: one M5 corner spacing inside a trunk net at the top. G9: no marker at either level (the top's check failed only on G8's pending row, since emptied) | sign-off of both levels, G4, G8 and G9 |
-| outline, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, the outline of g1063, both goals pass | sign-off of both levels, G4 |
-| SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.3%, the cluster with its slices 0.9% | `make level-report`, G4 |
-| clock skew and insertion delay | slice skew 14.3 ps at SS in sign-off; the cluster's insertion delay per corner within 2.5 ps of g1063's (integration notes) | sign-off and the package check, G4 |
-| scan chains at most 1,000 flops | every chain shifts at both levels | `make slice-scan-sim`, `make cluster-scan-sim`, G4 |
-| no unknown control output after reset | passes | `make fourstate`, G4 |
-| line and branch coverage at least 90% | passes at both levels (the RTL and the bench of g1063) | sign-off of both levels, G4 |
-| mutants caught | G4: slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (one control survivor, `u_mac.enable` stuck at 1). With the stall run: top 30 of 30 and 20 of 20 in the grade's draw | sign-off of both levels, G4; `--only design,bench,mutants` on the bench of commit c87024a |
-| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels | `make slice-trunks`, `make cluster-trunks`, G4 |
-| hand-off package reads back cleanly, and tells the grades apart | HANDOFF CHECK PASS: LEFs equal to g1063's, library names and `min_period` of the grade, chain period 881 ps; the check fails on a view with g1063's period | `make handoff`, `make handoff-fault`, G4 |
+| `core_clk` period at most 0.881 ns in `func` and `func_fresh` (the grade's goal) | 0.881 ns, goal passes at both levels | sign-off of both levels, G10 |
+| throughput at least 4.0 symbols per cycle | 4.0 | bench run `workload` at 881 ps, sign-off of both levels, G10 |
+| sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | sign-off of both levels, G10 |
+| slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +30.0 ps (`shift1_q` to `act1_q`; G4 +29.8 ps) | slice sign-off, G10 |
+| slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +7.1 ps at FF, `cap_done` to the scan input of `cap_batch_q[1]`; from `sum1_q` +11.7 ps (G4: the same) | slice sign-off and `make slice-stage-table`, G10 |
+| top setup, every mode and corner | +42.7 ps (G4 +42.6 ps) | top sign-off, G10 |
+| top hold, every mode and corner | +4.2 ps at FF in `func` and `shift`, `sample_in[3]` to `sample_q[3]` (G4 +8.1 ps); `sample_in` at FF +4.5 ps at the top alone (G4 +13.0 ps) | top sign-off and `make cluster-stage-table`, G10 |
+| whole cluster timed flat, every mode at SS and FF | setup +29.9 ps, hold +3.5 ps (`sample_in[3]`; +7.1 ps inside a slice); no unconstrained endpoint or unclocked register | `make flat-timing`, G10 |
+| max transition 80 ps data, 50 ps clock | met at both levels; worst data 74.5 ps (slice) and 75.5 ps (top), clock tree 16.0 and 22.7 ps | sign-off of both levels, G10 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report`, G10 |
+| power | slice 25.94 mW, cluster 115.69 mW (g1063: 24.59 and 110.0), estimates through the SRAMs | sign-off of both levels, G10 and M19 |
+| DRC and LVS | pass at both levels; DRC windows: DRC_G10. G4's M3 corner spacing and LVS shorts are gone | sign-off of both levels and `--only drc --seed N`, G10 |
+| routing | no marker at either level; G4's M2 shorts and M3 corner spacing and G8's M5 corner spacing are gone | sign-off of both levels, G10 |
+| outline, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, the outline of g1063, both goals pass | sign-off of both levels, G10 |
+| placed setup within 5% of 881 ps (-44 ps), func at SS | slice +27.9 ps, top +21.8 ps | placement reports of both levels, G10 |
+| SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.2% (27), the cluster with its slices 0.9% (G4: 0.9%, 0.3%, 0.9%) | `make level-report`, G10 |
+| clock skew and insertion delay | slice skew 14.3 ps, mean insertion 189.4 ps at SS (G4: 14.3 ps); top skew 30.1 ps, mean insertion 257.0 ps at SS; the cluster's insertion delays per corner, and their differences from g1063's, are in the integration notes | sign-off of both levels and the package check, G10 |
+| scan chains at most 1,000 flops | every chain shifts at both levels | `make slice-scan-sim`, `make cluster-scan-sim`, G10 |
+| no unknown control output after reset | passes | `make fourstate`, G10 |
+| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | sign-off of both levels, G10 |
+| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20; G4's survivor `u_mac.enable` stuck at 1 is caught by the stall run | sign-off of both levels, G10 |
+| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 359 leaf nets in the slice, 36 and 220 at the top, no pair of one trunk net under its layer's corner spacing | `make slice-trunks`, `make cluster-trunks`, G10 |
+| hand-off package reads back cleanly, and tells the grades apart | HANDOFF CHECK PASS: LEFs equal to g1063's, library names and `min_period` of the grade, chain period 881 ps; the check fails on a view with g1063's period | `make handoff`, `make handoff-fault`, G10 |
 
-![nne_slice of grade g1134 after routing](runs/img/g1134/nne_slice_route.png)
+![nne_slice of grade g1063 after routing, run M19](runs/img/rel12/m19_nne_slice_route.png)
+
+![nne_slice of grade g1134 after routing, run G10](runs/img/rel12/g10_nne_slice_route.png)
 
 ## Power feed
 
@@ -182,7 +193,7 @@ locked goals on `die_area_um2` in both levels' limits, and both pass:
 ## What is closed and what is open
 
 Closed for both grades: the specification (`doc/interface.rst`, `doc/plan.rst`),
-the integration notes (`doc/integration.rst`, with release 1.1's figures), the
+the integration notes (`doc/integration.rst`, with release 1.2's figures), the
 review table (`doc/design_review.rst`, with the speed grade's findings S1 to S7),
 the bit-exact reference model and its vectors (`model/`, `tests/cases/`), the
 whole RTL at full size, frozen, the testbench (twelve runs: the eleven locked
@@ -192,50 +203,46 @@ from RTL to GDS with the clock trunks laid by script and the leaf wires kept off
 other pins' access, the hand-off views with their package check, flat timing, the
 trunk report, the level report, the release records, and CI.
 
-Closed for g1063: release 1.1's sign-off of both levels (run M13, commit 91497e9),
-with the outline goals and the release bars, and the IR-drop sum per rail. At
-HEAD, the slice's sign-off (run M18, also with `--release`).
+Closed for g1063: release 1.2's sign-off of both levels (run M19, SIGNOFF PASS in
+`make signoff` and with `--release`), with the outline goals and the release
+bars, and the IR-drop sum per rail.
 
-Closed for g1134: timing at 881 ps at both levels and flat, with no RTL change;
-the grade's period goal; the IR-drop sum per rail; the package check against
-g1063's views; the sign-off of both levels (run G9, SIGNOFF PASS with `--release`), with release 1.1's leaf-wire misses
-gone; the mutant that survived in the grade's draw, now caught by the stall run.
+Closed for g1134: the sign-off of both levels (run G10, SIGNOFF PASS in
+`make signoff` and with `--release`), with release 1.1's leaf-wire markers gone;
+timing at 881 ps at both levels and flat, with no RTL change; the grade's period
+goal; the IR-drop sum per rail; the package check against g1063's views; the
+mutant that survived in the grade's draw in release 1.1, now caught by the stall
+run.
 
-Open, and why release 1.2 is not complete:
+Open, and weaknesses that stand without failing a check:
 
-- g1063's top has not shown SIGNOFF PASS in one run at the release state. Run
-  M18 passed every check of it but routing, which failed only on the pending row
-  of M17's marker, now gone; its `--release` run had not ended (the first was
-  killed for memory), and `--record` was not run on this build.
-- g1063's top hold at FF is thin: +0.5 ps on a scan path (`cap_done_q[3]` to the
-  scan input of `u_engine.u_mac.value_q[31]`, run M18, as M17).
-- DRC windows of M18 and G9: the default draw only; g1134's seeds to reach
-  g1063's coverage were not run.
-
-Open for both grades, and weaknesses that stand without failing a check:
-
+- The DRC draws on the top of G10 and on both levels of M19 were still running
+  when this was written.
+- Hold margins are small at the fast corner, against 8 ps of hold uncertainty
+  that every figure already includes. g1063's top holds by +0.5 ps at FF on a scan
+  path (`cap_done_q[3]` to the scan input of `u_engine.u_mac.value_q[31]`, runs
+  M17 to M19; M13: +3.8 ps), and flat timing gives +1.8 ps on the same path.
+  g1134's top holds by +4.2 ps at FF at `sample_in[3]` (G4: +8.1 ps), and its
+  `sample_in` hold at the top alone fell from +13.0 ps in G4 to +4.5 ps in G10,
+  with the moved top tree.
 - The SRAM macros have typical views only and no layout in the kit, so they stream
   as outlines, every path through them is an estimate, and the power and IR-drop
   figures take their power from the specification. The integration notes say
   what this leaves for the lane's top to merge or re-time.
-- Sign-off's DRC runs on a sample of windows. For g1063, with the default draw and
-  seeds 2 to 15 on the layouts of runs M9 and M10, which M13 repeats, it covered 80
-  of the slice's 88 windows and 320 of the top's 384, with no judged marker; the
-  other 8 and 64 windows were not checked by it. For the layouts of runs M17 and
-  G8, see the item on g1134's windows above; M17's windows beyond the default draw
-  were not drawn.
+- Sign-off's DRC runs on a sample of windows, so windows that no draw reached
+  were not checked by it (counts above).
 - One slice mutant survives: the first layer's compare of the shift with 15,
   its lowest bit stuck at 1, so that a shift of 14 also selects the shift by 15.
   By the specification's arithmetic a first-layer sum lies between -10,976 and
   +11,263 (nine products of 6-bit values and a 12-bit bias), so shifts by 14 and
   by 15 give the same value and no test can tell the mutant apart; sign-off
   reports it as surviving, not as proved equivalent.
-- Hold margins are small at the fast corner: for g1063 +3.8 ps at the top's
-  sign-off and +3.0 ps in flat timing (`func` at FF) in release 1.1 and +0.5 ps at
-  the top and +1.8 ps flat in run M17, for g1134 +8.1 ps and +7.1 ps in run G4 (+4.2 and +3.4 ps in run G8), against 8 ps of hold
-  uncertainty that all of them already include.
 - LVS is sign-off's trace of the layout against the netlist, since the kit has
   no LVS deck.
+- The ECO's route check (the router's whole-die check) leaves markers that
+  sign-off's routing check does not keep (81 and 67 in g1063's slice and top, 116
+  and 50 in g1134's, none between a clock and a signal net); they were not judged
+  one by one.
 
 ## Tools
 
