@@ -200,7 +200,8 @@ are recorded in ``runs/2026-12-21-grade-g1134.rst``.
      - medium
      - The grade has its own design files with ``core_clk`` at 0.881 ns, and its
        configurations name them.
-     - the grade's sign-off in run G4: bench, power and IR drop at 881 ps
+     - the grade's sign-off in runs G4 and G10: bench, power and IR drop at
+       881 ps
    * - S3
      - Both grades read every file under ``rtl/``, so an RTL change for the grade
        would move release 1.0's timing beyond the record check's 2% or break its
@@ -243,8 +244,8 @@ are recorded in ``runs/2026-12-21-grade-g1134.rst``.
        database only sizes up drivers of long wires, and hold is read again on
        the extracted wires after it. The hold from ``sum1_q`` is reported at
        every step.
-     - the stage tables of runs G1 and G4, and the g1134 slice's sign-off hold
-       at FF, aged and fresh
+     - the stage tables of runs G1, G4 and G10, and the g1134 slice's sign-off
+       hold at FF, aged and fresh (G10: +7.1 ps, +11.7 ps from ``sum1_q``)
    * - S7
      - Placed and routed slacks were mixed in the plan. Routing took 33 ps from
        the worst stage, and flat timing's path from a slice to ``scan_out`` falls
@@ -252,4 +253,4 @@ are recorded in ``runs/2026-12-21-grade-g1134.rst``.
      - low
      - Routed and flat figures are quoted. Placement comes first among the
        means, and flat timing is an acceptance check of every g1134 build.
-     - ``make flat-timing`` in ``make signoff GRADE=g1134`` (run G4)
+     - ``make flat-timing`` in ``make signoff GRADE=g1134`` (runs G4 and G10)

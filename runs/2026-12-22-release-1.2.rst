@@ -657,3 +657,22 @@ at FF through the register tree's delay buffers, against 135.3 ps at the registe
 that the input delay counts from. G4's path report was not kept, so what moved
 was not traced. The path passes sign-off's hold with the 8 ps uncertainty
 included, and stays listed as a small margin.
+
+DRC windows
+-----------
+
+Sign-off's DRC draws a sample of windows; a window is told apart by its content
+(``scripts/drc_windows.py``, which counts the windows of every run given to it).
+The default draw of ``make signoff``, ``--release`` and ``--record`` repeats one
+set. Seeds 2 to 15 of each level were drawn on the layouts of M19 and G10::
+
+    G10 slice: windows covered: 80 of 88     (runs/reports/rel12/g10_slice_drc_windows.txt)
+    G10 top:   windows covered: 321 of 384   (runs/reports/rel12/g10_top_drc_windows.txt)
+    M19 slice: windows covered: 80 of 88     (runs/reports/rel12/m19_slice_drc_windows.txt)
+    M19 top:   M19_TOP_DRC
+
+Every draw passed with no judged marker, so no marker was left to judge. The
+markers of the rule classes that stock blocks also break are not judged by
+sign-off and were not counted here. The draw is not uniform: G10's slice gained
+no window in its last five seeds, and its top 40 in its last four. The windows
+that no draw reached were not checked by sign-off's DRC.

@@ -453,7 +453,7 @@ tree and routing exist, so those columns read "not run".
      - 0
      - +7.1 (slice), +4.2 (top, FF)
      - 0
-     - 0 (routing; DRC: DRC_G10_ROW)
+     - 0 (routing; DRC with seeds 2 to 15: 80 of 88 slice and 321 of 384 top windows)
      - slice 25,962 synthesized and 31,267 placed cells; top 10,750 and 13,991
      - `Release 1.2`_
 
