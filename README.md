@@ -112,7 +112,7 @@ the same limits, the period of `core_clk` aside.
 | whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +1.8 ps (the top's path above; +5.5 ps inside a slice); no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M19 |
 | max transition 80 ps data, 50 ps clock | met at both levels; worst data 77.7 ps (slice) and 76.1 ps (top), clock tree 16.4 and 18.8 ps | sign-off of both levels, M19 |
 | static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M19 |
-| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); with seeds 2 to 15, DRC covered 80 of the slice's 88 windows (top: M19_TOP_DRC), no judged marker | sign-off of both levels and `--only drc --seed N`, M19 |
+| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); with seeds 2 to 15, DRC covered 80 of the slice's 88 windows (the top's seeds were still running), no judged marker | sign-off of both levels and `--only drc --seed N`, M19 |
 | outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M19 |
 | placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +81.1 ps | placement reports of both levels, M19 |
 | about 24,000 cells per slice | 25,962 synthesized (HIDDEN1 = 3), 31,312 placed; the plan gives the reason | slice sign-off, M19 |
