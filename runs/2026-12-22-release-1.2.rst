@@ -2,14 +2,13 @@
 Release 1.2
 ===========
 
-This record covers the work towards release 1.2: both speed grades signed off
-from one clean clone, with the clock leaf wires kept off other cells' pin access.
-It is not complete. The last build, runs M17 (``g1063``, 941 ps) and G8
-(``g1134``, 881 ps) in one clean clone of commit c93633e, signs off both slices
-and misses each top on one routing marker, so release 1.1 (commit 91497e9, run
-M13 for g1063) stays the released state. The flow changed in four places, each
-found on a run below, and the bench gained a run. The commits after c93633e
-change only documents, records, ``runs/signoff.csv`` and ``signoff/pending``.
+This record covers release 1.2: both speed grades signed off from one clean
+clone, with the clock leaf wires kept off other cells' pin access. Release 1.2 is
+commit f8eb5c6, built as runs M19 (``g1063``, 941 ps) and G10 (``g1134``,
+881 ps), which give SIGNOFF PASS at both levels of both grades in ``make
+signoff`` and with ``--release`` (last section). The flow changed in several
+places, each found on a run below, and the bench gained a run. Runs M14 to M18 and G5 to
+G9 are the builds that found them.
 
 Leaf wires over other pins' access
 ==================================
@@ -239,8 +238,8 @@ BATCH 2 (``+test=update +stall``), where it saw only 26 reads against its floor 
 caught 30 of 30 and 20 of 20, and g1134's draw caught mutant 98 with
 ``test=update_full,stall``. The twelve runs take about 2 s together on the RTL.
 
-Runs M17 and G8: the last build
-===============================
+Runs M17 and G8
+===============
 
 In a clean clone of commit c93633e under the same parent folder as the locked
 limits, with ``build/`` a link to an empty folder, from 06:12 UTC::
@@ -411,8 +410,8 @@ before the database is written. On a scratch copy of the g1063 top's
 
 On the scratch g1063 slice the check found no clock-to-signal marker.
 
-Runs M18 and G9: the release build
-==================================
+Runs M18 and G9
+===============
 
 In a clean clone of commit b329e93 under the same parent folder as the locked
 limits, with ``build/`` a link to an empty folder, from 14:21 UTC::
@@ -676,3 +675,21 @@ markers of the rule classes that stock blocks also break are not judged by
 sign-off and were not counted here. The draw is not uniform: G10's slice gained
 no window in its last five seeds, and its top 40 in its last four. The windows
 that no draw reached were not checked by sign-off's DRC.
+
+What failed or was not run
+--------------------------
+
+Nothing in M19 or G10 failed. What they leave open:
+
+- M19's layouts were not compared with M18's byte for byte, since M18's files
+  went with the replaced machine. The package check reports, every sign-off
+  figure, the ``--record`` rows of the slices and the routed pictures of the tops
+  are equal.
+- The hold margins at FF are small: +0.5 ps at g1063's top (a scan path, as in
+  M17 and M18) and +4.2 ps at g1134's top (``sample_in[3]``), with 8 ps of hold
+  uncertainty included in both.
+- The router's own whole-die check leaves markers after the ECO (81 and 67 in
+  g1063's slice and top, 116 and 50 in g1134's), none between a clock and a
+  signal net. Sign-off's routing, DRC and LVS checks pass on the same layouts;
+  those markers were not judged one by one.
+- Windows that no DRC draw reached were not checked by sign-off's DRC.
