@@ -668,12 +668,13 @@ set. Seeds 2 to 15 of each level were drawn on the layouts of M19 and G10::
     G10 slice: windows covered: 80 of 88     (runs/reports/rel12/g10_slice_drc_windows.txt)
     G10 top:   windows covered: 321 of 384   (runs/reports/rel12/g10_top_drc_windows.txt)
     M19 slice: windows covered: 80 of 88     (runs/reports/rel12/m19_slice_drc_windows.txt)
-    M19 top:   seeds 2 to 15 still running when this was written
+    M19 top:   windows covered: 322 of 384   (runs/reports/rel12/m19_top_drc_windows.txt)
 
 Every draw passed with no judged marker, so no marker was left to judge. The
 markers of the rule classes that stock blocks also break are not judged by
 sign-off and were not counted here. The draw is not uniform: G10's slice gained
-no window in its last five seeds, and its top 40 in its last four. The windows
+no window in its last five seeds, and its top 40 in its last four (M19's top:
+38). The windows
 that no draw reached were not checked by sign-off's DRC.
 
 What failed or was not run

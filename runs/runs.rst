@@ -442,7 +442,7 @@ tree and routing exist, so those columns read "not run".
      - 0
      - +5.5 (slice), +0.5 (top, FF)
      - 0
-     - 0 (routing; DRC with seeds 2 to 15: 80 of 88 slice windows, top seeds running)
+     - 0 (routing; DRC with seeds 2 to 15: 80 of 88 slice and 322 of 384 top windows)
      - slice 25,962 synthesized and 31,312 placed cells; top 10,750 and 13,983
      - `Release 1.2`_
    * - G10

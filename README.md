@@ -48,9 +48,8 @@ configurations in `make signoff` (the locked limits compared) and again with
   line, the same sign-off figures and the same routed pictures of the top.
 - DRC: the default draw passed at both levels of both grades. With seeds 2 to 15,
   sign-off's DRC covered 80 of the slice's 88 windows and 321 of the top's 384 on
-  G10's layouts, and 80 of 88 on M19's slice, with no judged marker
-  (`runs/reports/rel12/*_drc_windows.txt`). The seeds on M19's top were still
-  running when this was written.
+  G10's layouts, and 80 of 88 and 322 of 384 on M19's, with no judged marker
+  (`runs/reports/rel12/*_drc_windows.txt`).
 - CI (`bash .ci/run`, the test command, with the stall run in the bench) passed
   on commit f8eb5c6 when it landed.
 
@@ -112,7 +111,7 @@ the same limits, the period of `core_clk` aside.
 | whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +1.8 ps (the top's path above; +5.5 ps inside a slice); no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M19 |
 | max transition 80 ps data, 50 ps clock | met at both levels; worst data 77.7 ps (slice) and 76.1 ps (top), clock tree 16.4 and 18.8 ps | sign-off of both levels, M19 |
 | static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M19 |
-| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); with seeds 2 to 15, DRC covered 80 of the slice's 88 windows (the top's seeds were still running), no judged marker | sign-off of both levels and `--only drc --seed N`, M19 |
+| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); with seeds 2 to 15, DRC covered 80 of the slice's 88 windows and 322 of the top's 384, no judged marker | sign-off of both levels and `--only drc --seed N`, M19 |
 | outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M19 |
 | placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +81.1 ps | placement reports of both levels, M19 |
 | about 24,000 cells per slice | 25,962 synthesized (HIDDEN1 = 3), 31,312 placed; the plan gives the reason | slice sign-off, M19 |
@@ -217,14 +216,13 @@ run.
 
 Open, and weaknesses that stand without failing a check:
 
-- The DRC draws on M19's top were still running when this was written.
 - Hold margins are small at the fast corner, against 8 ps of hold uncertainty
   that every figure already includes. g1063's top holds by +0.5 ps at FF on a scan
   path (`cap_done_q[3]` to the scan input of `u_engine.u_mac.value_q[31]`, runs
   M17 to M19; M13: +3.8 ps), and flat timing gives +1.8 ps on the same path.
   g1134's top holds by +4.2 ps at FF at `sample_in[3]` (G4: +8.1 ps), and its
-  `sample_in` hold at the top alone fell from +13.0 ps in G4 to +4.5 ps in G10,
-  with the moved top tree.
+  `sample_in` hold at the top alone fell from +13.0 ps in G4 to +4.5 ps in G10;
+  G4's path report was not kept, so the cause was not traced.
 - The SRAM macros have typical views only and no layout in the kit, so they stream
   as outlines, every path through them is an estimate, and the power and IR-drop
   figures take their power from the specification. The integration notes say
