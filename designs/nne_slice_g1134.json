@@ -38,6 +38,7 @@
       "rtl/top/nne_engine_batch.sv",
       "rtl/top/nne_mac.sv",
       "rtl/top/nne_regs.sv",
+      "rtl/top/nne_reset_flag.sv",
       "rtl/top/nne_weights_port.sv",
       "tb/ahb_checker.sv",
       "tb/ahb_master.sv",

@@ -24,7 +24,8 @@ def main():
     common = [PACKAGE] + [f for f in listed("rtl/common") if f != PACKAGE]
     slice_files = listed("rtl/slice")
     top_files = listed("rtl/top")
-    bench_files = listed("tb")
+    # the repair bench has a top of its own and runs from tests/run_repairs.sh
+    bench_files = [f for f in listed("tb") if f != "tb/nne_repair_tb.sv"]
     plusargs = [f"+test={name}" for name in RUNS]
     macros = ["fakeram7_128x64", "fakeram7_256x32", "fakeram_256x64"]
 

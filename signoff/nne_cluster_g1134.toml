@@ -104,8 +104,8 @@ reason = "the slave tells transfers from IDLE and BUSY by htrans[1] alone; NONSE
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_ahb.u_core_reset_sync.stage", "u_core_reset_sync.stage"]
-reason = "the asynchronous core reset pin, released through a reset synchronizer in each clock domain"
+to = ["u_ahb.u_core_reset_flag.caught", "u_core_reset_sync.stage"]
+reason = "the asynchronous core reset pin: it clears the core's reset synchronizer, whose output is the core's synchronous reset, and the AHB half's catch flop, which sets the core-reset flag only through two plain hclk flops"
 
 [[crossing]]
 scheme = "synchroniser"

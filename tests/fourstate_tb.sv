@@ -165,8 +165,9 @@ module fourstate_tb;
   bit          id_done = 0;
 
   initial begin
+    // the core-reset flag may stay set for three hclk edges after the release
     wait (hresetn === 1'b1 && core_rst_n === 1'b1);
-    repeat (2) @(posedge hclk);
+    repeat (3) @(posedge hclk);
     #0.2;
     hsel = 1'b1;
     haddr = 12'h02C;

@@ -1,4 +1,10 @@
-# core_rst_n is asserted asynchronously and released through the reset synchronizers of both halves
+# core_rst_n clears the core's reset synchronizer and the AHB half's catch flop at
+# any instant. The bound brings the clear through the synchronizer to every core flop
+# within a period, so all take the synchronous reset by the second edge after the fall,
+# and brings the catch flop's clear to the plain flop after it. The fall has no clock,
+# so there is no hold check. A flop that misses it at the first edge is reset at the
+# next, because the synchronizer holds the reset for two edges, and the AHB half uses
+# its flag only after two plain flops.
 set_max_delay $grade_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

@@ -22,9 +22,10 @@ module nne_ahb_slave (
   input  logic [31:0] ack_rdata
 );
 
-  // the longest core access (a u_weights read) is 5 core cycles from the
-  // synchronized request to the acknowledge, so a round trip with both
-  // synchronizers takes at most 8 core and 3 hclk cycles (15 ns), half the guard
+  // a core access whose request falls before it ends raises no acknowledge, so
+  // the guard only has to outlast an acknowledge raised before the fall: the
+  // fall seen in the core, the acknowledge dropped and seen low here take at
+  // most 4 core and 3 hclk cycles (11.3 ns), a third of the guard
   localparam logic [3:0] GUARD_CYCLES = 4'd12;
   localparam logic [3:0] ACK_SETTLE_CYCLES = 4'd2;
 
@@ -51,9 +52,7 @@ module nne_ahb_slave (
   logic        unused_htrans;
 
   // crossings from the core domain
-  // the core reset pin gets its own synchronizer here, because its
-  // asynchronous assertion catches a pulse shorter than an hclk cycle
-  nne_reset_sync u_core_reset_sync (
+  nne_reset_flag u_core_reset_flag (
     .clk       (hclk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),

@@ -30,7 +30,7 @@ module nne_cluster (
   localparam int SLICES = 4;
 
   logic                   core_reset_n;
-  logic                   slice_rst_n;
+  logic                   slice_reset_n;
   logic                   engine_clk;
 
   logic [71:0]            sample_q;
@@ -54,6 +54,7 @@ module nne_cluster (
   logic                   leader;
   logic                   auto_mode;
   logic [5:0]             batch;
+  logic [5:0]             cap_batch;
   logic [15:0]            decim;
   logic [14:0]            step;
   logic [5:0]             swap_delay;
@@ -118,10 +119,11 @@ module nne_cluster (
     .rst_out_n (core_reset_n)
   );
 
-  // reset copy for the partitions; the engine takes the synchronizer's
-  // output itself, so its reset is asserted from the first instant
+  // the slices register the reset at their own edge, one edge after the top,
+  // as their first stage follows the top's; this copy holds the top's registers
+  // behind the slices for the slices' reset edges as well
   always_ff @(posedge core_clk) begin
-    slice_rst_n <= core_reset_n;
+    slice_reset_n <= core_reset_n;
   end
 
   // engine clock, open during reset so that the engine is always reset
@@ -149,7 +151,7 @@ module nne_cluster (
   // slices
   nne_slice u_slice0 (
     .core_clk    (core_clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (core_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:0]),
@@ -166,7 +168,7 @@ module nne_cluster (
     .cfg_thresh  (cfg_thresh),
     .cap_arm     (cap_arm),
     .cap_decim   (decim),
-    .cap_batch   (batch),
+    .cap_batch   (cap_batch),
     .cap_done    (cap_done[0]),
     .cap_rd_en   (cap_rd_en),
     .cap_rd_sel  (cap_rd_sel),
@@ -176,7 +178,7 @@ module nne_cluster (
 
   nne_slice u_slice1 (
     .core_clk    (core_clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (core_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:4]),
@@ -193,7 +195,7 @@ module nne_cluster (
     .cfg_thresh  (cfg_thresh),
     .cap_arm     (cap_arm),
     .cap_decim   (decim),
-    .cap_batch   (batch),
+    .cap_batch   (cap_batch),
     .cap_done    (cap_done[1]),
     .cap_rd_en   (cap_rd_en),
     .cap_rd_sel  (cap_rd_sel),
@@ -203,7 +205,7 @@ module nne_cluster (
 
   nne_slice u_slice2 (
     .core_clk    (core_clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (core_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[11:8]),
@@ -220,7 +222,7 @@ module nne_cluster (
     .cfg_thresh  (cfg_thresh),
     .cap_arm     (cap_arm),
     .cap_decim   (decim),
-    .cap_batch   (batch),
+    .cap_batch   (cap_batch),
     .cap_done    (cap_done[2]),
     .cap_rd_en   (cap_rd_en),
     .cap_rd_sel  (cap_rd_sel),
@@ -230,7 +232,7 @@ module nne_cluster (
 
   nne_slice u_slice3 (
     .core_clk    (core_clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (core_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:12]),
@@ -247,7 +249,7 @@ module nne_cluster (
     .cfg_thresh  (cfg_thresh),
     .cap_arm     (cap_arm),
     .cap_decim   (decim),
-    .cap_batch   (batch),
+    .cap_batch   (cap_batch),
     .cap_done    (cap_done[3]),
     .cap_rd_en   (cap_rd_en),
     .cap_rd_sel  (cap_rd_sel),
@@ -257,7 +259,7 @@ module nne_cluster (
 
   // stage 12
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!core_reset_n || !slice_reset_n) begin
       soft_out <= '0;
       soft_valid <= 1'b0;
     end else begin
@@ -267,7 +269,7 @@ module nne_cluster (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!core_reset_n || !slice_reset_n) begin
       cap_done_q <= '0;
     end else begin
       cap_done_q <= cap_done;
@@ -330,6 +332,7 @@ module nne_cluster (
     .leader        (leader),
     .auto_mode     (auto_mode),
     .batch         (batch),
+    .cap_batch     (cap_batch),
     .decim         (decim),
     .step          (step),
     .swap_delay    (swap_delay),
@@ -399,7 +402,7 @@ module nne_cluster (
     .rst_n         (core_reset_n),
     .start         (start),
     .auto_mode     (auto_mode),
-    .batch         (batch),
+    .batch         (cap_batch),
     .step          (step),
     .target        (target),
     .slices_done   (cap_done_q),

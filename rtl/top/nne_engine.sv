@@ -907,4 +907,31 @@ module nne_engine
   assign message_write      = message_last || (advance && w_req && w_we && update_write_q);
   assign message_word       = message_last ? {2'b01, 22'd0} : {2'b00, w_addr, message_value};
 
+  // invariants
+  // they are judged only once a reset has been seen, because state from before
+  // the first reset means nothing
+  logic reset_seen = 1'b0;
+  logic read_due;
+  logic follow_update;
+
+  assign read_due      = tag_q[2].valid && tag_q[2].gradient;
+  assign follow_update = follow_due && tag_q[5].update;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (!(read_due && (write_due || table_issue || update_read)));
+      assert (!(write_due && (table_issue || update_read)));
+      assert (!follow_update);
+      assert ((state_q != SEND) || (fill_pointer_q == read_pointer_q));
+      assert (!msg_valid || busy);
+      assert (!cap_rd_en || (state_q == MERGE));
+    end
+  end
+
 endmodule

@@ -30,6 +30,7 @@ module nne_regs
   output logic        leader,
   output logic        auto_mode,
   output logic [5:0]  batch,
+  output logic [5:0]  cap_batch,
   output logic [15:0] decim,
   output logic [14:0] step,
   output logic [5:0]  swap_delay,
@@ -111,9 +112,10 @@ module nne_regs
   logic [3:0]            shift3;
   logic [5:0][6:0]       thresh;
   logic                  chain_drop_flag;
+  logic                  arm_issue;
+  logic [1:0]            arm_flight;
   logic                  armed;
   logic                  done_all;
-  logic                  done_all_q;
 
   nne_sync u_req_sync (
     .clk (clk),
@@ -403,6 +405,8 @@ module nne_regs
   assign cfg_thresh = thresh;
 
   // command pulses
+  assign arm_issue = (command_write && access_wdata[0]) || engine_arm;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start <= 1'b0;
@@ -410,21 +414,32 @@ module nne_regs
       swap_command <= 1'b0;
     end else begin
       start <= command_write && access_wdata[1];
-      cap_arm <= (command_write && access_wdata[0]) || engine_arm;
+      cap_arm <= arm_issue;
       swap_command <= command_write && access_wdata[2];
+    end
+  end
+
+  // BATCH of the armed batch, held for the slices and the merge until the next arm
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_batch <= BATCH_MAX;
+    end else if (arm_issue) begin
+      cap_batch <= batch;
     end
   end
 
   // status flags
   assign done_all = &slices_done;
 
+  // the done bits first show an arm three cycles after cap_arm (slice input
+  // register, capture, cap_done_q), so until then they belong to the batch before
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chain_drop_flag <= 1'b0;
       armed <= 1'b0;
-      done_all_q <= 1'b0;
+      arm_flight <= '0;
     end else begin
-      done_all_q <= done_all;
+      arm_flight <= {arm_flight[0], cap_arm};
       if (chain_drop) begin
         chain_drop_flag <= 1'b1;
       end else if (command_write && access_wdata[3]) begin
@@ -432,7 +447,7 @@ module nne_regs
       end
       if (cap_arm) begin
         armed <= 1'b1;
-      end else if (done_all && !done_all_q) begin
+      end else if (done_all && arm_flight == 2'b00) begin
         armed <= 1'b0;
       end
     end
