@@ -236,4 +236,12 @@ FOURSTATE_RTL ?= $(RTL)
 fourstate:
 	bash scripts/fourstate.sh $(FOURSTATE_RTL)
 
-.PHONY: slice-scan-sim cluster-scan-sim fourstate slice-stage-table cluster-stage-table
+# reset alignment, BATCH and ARMED at the cluster's pins, and the AHB half's flag
+# with its flops forced to either value at a core-reset edge
+repairs:
+	bash tests/run_repairs.sh $(RTL) $(BUILD)/ownchecks/repairs
+
+ahb-flag:
+	bash tests/run_ahb_flag.sh $(RTL) $(BUILD)/ownchecks/ahb_flag
+
+.PHONY: slice-scan-sim cluster-scan-sim fourstate repairs ahb-flag slice-stage-table cluster-stage-table

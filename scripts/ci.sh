@@ -47,6 +47,8 @@ step model_tests python3 -m pytest -q tests/test_model.py
 step cases_current python3 model/gen_cases.py --check
 step design_json_current python3 scripts/design_json.py --check
 step lane_chain bash tests/run_lane_chain.sh
+step repairs bash tests/run_repairs.sh rtl build/ownchecks/repairs
+step ahb_flag bash tests/run_ahb_flag.sh rtl build/ownchecks/ahb_flag
 step slice_function signoff_step build/ci/slice_function signoff/nne_slice.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci_slice_function
 step cluster_function signoff_step build/ci/cluster_function signoff/nne_cluster.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci_cluster_function
 step slice_place make slice-place THREADS="$threads"

@@ -31,6 +31,7 @@ module nne_cluster (
 
   logic                   core_reset_n;
   logic                   slice_reset_n;
+  logic [3:0]             soft_hold;
   logic                   engine_clk;
 
   logic [71:0]            sample_q;
@@ -120,10 +121,21 @@ module nne_cluster (
   );
 
   // the slices register the reset at their own edge, one edge after the top,
-  // as their first stage follows the top's; this copy holds the top's registers
-  // behind the slices for the slices' reset edges as well
+  // as their first stage follows the top's; this copy holds the done register
+  // for the slices' reset edges as well
   always_ff @(posedge core_clk) begin
     slice_reset_n <= core_reset_n;
+  end
+
+  // most pipeline stages have no reset and still carry values from before a
+  // reset after it ends, so the soft output stays at its reset value until the
+  // first word taken after the reset reaches it
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      soft_hold <= 4'd11;
+    end else if (soft_hold != 4'd0) begin
+      soft_hold <= soft_hold - 4'd1;
+    end
   end
 
   // engine clock, open during reset so that the engine is always reset
@@ -259,7 +271,7 @@ module nne_cluster (
 
   // stage 12
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n || !slice_reset_n) begin
+    if (!core_reset_n || soft_hold != 4'd0) begin
       soft_out <= '0;
       soft_valid <= 1'b0;
     end else begin

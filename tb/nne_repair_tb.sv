@@ -1,0 +1,786 @@
+`timescale 1ns/1ps
+
+module nne_repair_tb;
+
+  localparam int LATENCY = 12;
+  localparam realtime HCLK_PERIOD = 2.5;
+  localparam realtime CORE_DRIVE = 0.1;
+  localparam realtime LIMIT_NS = 400000.0;
+  localparam longint NEVER = 64'd1 << 40;
+
+  // register map
+  localparam logic [11:0] STATUS  = 12'h004;
+  localparam logic [11:0] BATCH   = 12'h008;
+  localparam logic [11:0] DECIM   = 12'h00C;
+  localparam logic [11:0] COMMAND = 12'h028;
+  localparam logic [11:0] ID      = 12'h02C;
+  localparam logic [11:0] SHADOW  = 12'hC00;
+
+  localparam logic [31:0] ST_ARMED        = 32'h02;
+  localparam logic [31:0] ST_DONE         = 32'h3C;
+  localparam logic [31:0] ST_SWAP_PENDING = 32'h40;
+  localparam logic [31:0] CMD_ARM         = 32'h1;
+  localparam logic [31:0] CMD_SWAP        = 32'h4;
+
+  // w3 resets to zero, so b3 alone sets every soft output
+  localparam int          B3_INDEX   = 'h5C;
+  localparam logic [6:0]  B3_VALUE   = 7'h25;
+  localparam logic [27:0] BIASED_OUT = {4{B3_VALUE}};
+
+  // a record is written 9 cycles after its word is taken, so a STATUS read waits this long
+  localparam int SETTLE = 24;
+
+  // aim of the ARM landing: the request rises 10 ns after the issue edge, and
+  // the word counted first is the one of the fourth core cycle after it is seen
+  localparam realtime REQUEST_NS = 10.0;
+  localparam int ARM_EDGES = 4;
+
+  // clocks
+  real period_ns = 0.941;
+  realtime core_high;
+  realtime core_low;
+  logic core_clk = 0;
+  logic hclk = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high = $floor(period_ns * 500.0) / 1000.0;
+    core_low = period_ns - core_high;
+    forever begin
+      #(core_low) core_clk = 1;
+      #(core_high) core_clk = 0;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever #(HCLK_PERIOD / 2) hclk = ~hclk;
+  end
+
+  // design under test
+  logic        core_rst_n = 0;
+  logic [71:0] sample_in = 0;
+  logic        sample_valid = 0;
+  logic [27:0] soft_out;
+  logic        soft_valid;
+  logic [23:0] wchain_in_data = 0;
+  logic        wchain_in_valid = 0;
+  logic [23:0] wchain_out_data;
+  logic        wchain_out_valid;
+  logic        hresetn = 0;
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic        hready;
+  logic [31:0] hwdata;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        test_mode = 0;
+  logic [19:0] scan_out;
+
+  nne_cluster dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .sample_in       (sample_in),
+    .sample_valid    (sample_valid),
+    .soft_out        (soft_out),
+    .soft_valid      (soft_valid),
+    .wchain_in_data  (wchain_in_data),
+    .wchain_in_valid (wchain_in_valid),
+    .wchain_out_data (wchain_out_data),
+    .wchain_out_valid(wchain_out_valid),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hready          (hready),
+    .hwdata          (hwdata),
+    .hrdata          (hrdata),
+    .hreadyout       (hreadyout),
+    .hresp           (hresp),
+    .scan_en         (1'b0),
+    .test_mode       (test_mode),
+    .scan_in         (20'd0),
+    .scan_out        (scan_out)
+  );
+
+  ahb_master master (
+    .hclk     (hclk),
+    .hresetn  (hresetn),
+    .hsel     (hsel),
+    .haddr    (haddr),
+    .htrans   (htrans),
+    .hwrite   (hwrite),
+    .hsize    (hsize),
+    .hwdata   (hwdata),
+    .hready   (hready),
+    .hrdata   (hrdata),
+    .hreadyout(hreadyout),
+    .hresp    (hresp)
+  );
+
+  // failures
+  int    errors = 0;
+  string first_failure = "";
+  string test_name = "";
+  longint cycle = 0;
+
+  task automatic fail(input string msg);
+    errors++;
+    if (errors == 1) first_failure = msg;
+    if (errors <= 60) $display("FAIL %0.3f ns, cycle %0d: %s", $realtime, cycle, msg);
+    else if (errors == 61) $display("further failures not shown");
+  endtask
+
+  task automatic note(input string msg);
+    $display("[%0.3f ns] %s", $realtime, msg);
+  endtask
+
+  // cycle n lies between edges n and n+1
+  realtime core_edge = 0.0;
+  realtime hclk_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    cycle++;
+    core_edge = $realtime;
+  end
+
+  always @(posedge hclk) hclk_edge = $realtime;
+
+  // reference edge of the case in hand, for messages
+  longint mark = 0;
+  string  mark_name = "q";
+
+  function automatic string rel(input longint c);
+    if (c == mark) return mark_name;
+    if (c > mark) return $sformatf("%s+%0d", mark_name, c - mark);
+    return $sformatf("%s-%0d", mark_name, mark - c);
+  endfunction
+
+  // stream records
+  typedef struct {
+    longint      cycle;
+    logic        valid;
+    logic [27:0] out;
+    bit          known;
+  } word_t;
+
+  typedef struct {
+    longint      cycle;
+    logic        valid;
+    logic [23:0] data;
+  } link_t;
+
+  word_t       words [64];
+  link_t       links [64];
+  bit          continuous = 0;
+  longint      run_from = NEVER;
+  longint      run_to = -1;
+  bit          queued [$];
+  bit          chain_on = 0;
+  logic [27:0] out_value = 0;
+  bit          out_known = 1;
+  longint      last_drive = -1;
+
+  // core reset edges
+  // a rise in cycle c leaves edges up to c+2 in reset through the synchronizer;
+  // with test_mode 1 the last is edge c, and a pulse between two edges is none
+  longint reset_from = 1;
+  longint reset_to = NEVER;
+  longint saved_from = 1;
+  longint saved_to = NEVER;
+  longint first_soft = -1;
+  longint first_link = -1;
+
+  always @(negedge core_rst_n) begin
+    saved_from = reset_from;
+    saved_to = reset_to;
+    reset_from = cycle + 1;
+    reset_to = NEVER;
+    first_soft = -1;
+    first_link = -1;
+    out_value = 0;
+    out_known = 1;
+  end
+
+  always @(posedge core_rst_n) begin
+    if (!test_mode) begin
+      reset_to = cycle + 2;
+    end else if (reset_from <= cycle) begin
+      reset_to = cycle;
+    end else begin
+      reset_from = saved_from;
+      reset_to = saved_to;
+    end
+  end
+
+  // sample stream and weight chain
+  initial begin
+    foreach (words[i]) words[i].cycle = -1;
+    foreach (links[i]) links[i].cycle = -1;
+    forever begin
+      @(posedge core_clk);
+      #(CORE_DRIVE);
+      drive_inputs();
+    end
+  end
+
+  task automatic drive_inputs();
+    word_t w;
+    link_t l;
+    bit valid;
+
+    last_drive = cycle;
+    valid = continuous || (cycle >= run_from && cycle <= run_to);
+    if (queued.size() > 0) valid = queued.pop_front();
+    w.cycle = cycle;
+    w.valid = valid;
+    w.out = out_value;
+    w.known = out_known;
+    words[cycle % 64] = w;
+    sample_valid = valid;
+    sample_in = {32'(cycle), 8'($urandom()), $urandom()};
+
+    // reserved kind 2, forwarded and never loaded
+    l.cycle = cycle;
+    l.valid = chain_on;
+    l.data = {2'b10, 22'($urandom())};
+    links[cycle % 64] = l;
+    wchain_in_valid = l.valid;
+    wchain_in_data = l.valid ? l.data : 24'($urandom());
+  endtask
+
+  // output checks at the falling edge
+  bit check_on = 0;
+
+  always @(negedge core_clk) begin
+    if (check_on) begin
+      check_soft();
+      check_chain();
+    end
+  end
+
+  task automatic check_soft();
+    word_t w;
+    if (cycle >= reset_from && soft_valid && first_soft < 0) first_soft = cycle;
+    if (cycle >= reset_from && cycle <= reset_to + LATENCY - 1) begin
+      if (soft_valid || soft_out != 0)
+        fail($sformatf("soft_valid=%0b soft_out=%07h in cycle %s, inside the reset (edges %s to %s) or the 12 cycles after it",
+                       soft_valid, soft_out, rel(cycle), rel(reset_from), rel(reset_to)));
+      return;
+    end
+    w = words[(cycle - LATENCY) % 64];
+    if (w.cycle != cycle - LATENCY) begin
+      fail("internal: stream record lost");
+      return;
+    end
+    if (soft_valid != w.valid)
+      fail($sformatf("soft_valid=%0b in cycle %s, expected %0b from the word of cycle %s",
+                     soft_valid, rel(cycle), w.valid, rel(w.cycle)));
+    else if (soft_valid && w.known && soft_out != w.out)
+      fail($sformatf("soft_out=%07h in cycle %s, expected %07h for the word of cycle %s",
+                     soft_out, rel(cycle), w.out, rel(w.cycle)));
+  endtask
+
+  // a follower forwards every message taken after the reset two cycles later
+  task automatic check_chain();
+    link_t l;
+    if (cycle >= reset_from && wchain_out_valid && first_link < 0) first_link = cycle;
+    if (cycle >= reset_from && cycle <= reset_to + 1) begin
+      if (wchain_out_valid)
+        fail($sformatf("wchain_out_valid=1 in cycle %s, carrying a message taken in reset (edges %s to %s)",
+                       rel(cycle), rel(reset_from), rel(reset_to)));
+      return;
+    end
+    l = links[(cycle - 2) % 64];
+    if (l.cycle != cycle - 2) begin
+      fail("internal: chain record lost");
+      return;
+    end
+    if (wchain_out_valid != l.valid)
+      fail($sformatf("wchain_out_valid=%0b in cycle %s, expected %0b from the message of cycle %s",
+                     wchain_out_valid, rel(cycle), l.valid, rel(l.cycle)));
+    else if (l.valid && wchain_out_data != l.data)
+      fail($sformatf("wchain_out_data=%06h in cycle %s, expected %06h", wchain_out_data, rel(cycle), l.data));
+  endtask
+
+  // stream helpers
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic hclk_cycles(input int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) @(posedge core_clk);
+  endtask
+
+  // valid words in the next count cycles; returns in the cycle after the last
+  task automatic send_words(input int count, output longint last);
+    @(posedge core_clk);
+    #(2 * CORE_DRIVE);
+    repeat (count) queued.push_back(1'b1);
+    last = cycle + count;
+    wait_cycle(last + 1);
+  endtask
+
+  // one valid word in cycle at, which must lie ahead
+  task automatic send_word_at(input longint at);
+    forever begin
+      if (cycle == at - 1 && last_drive == cycle) break;
+      if (cycle == at && last_drive != cycle) break;
+      if (cycle >= at) begin
+        fail($sformatf("internal: word planned for cycle %0d, now %0d", at, cycle));
+        return;
+      end
+      #0.05;
+    end
+    queued.push_back(1'b1);
+    wait_cycle(at + 1);
+  endtask
+
+  // ahb access
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, input string what);
+    bit err, lost;
+    master.write(addr, data, err, lost);
+    if (lost || err)
+      fail($sformatf("%s: write %03h <- %0h answered %s, expected OKAY", what, addr, data, lost ? "nothing" : "ERROR"));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, input string what);
+    bit err, lost;
+    master.read(addr, data, err, lost);
+    if (lost || err) begin
+      fail($sformatf("%s: read %03h answered %s, expected OKAY", what, addr, lost ? "nothing" : "ERROR"));
+      data = 32'hDEAD_BEEF;
+    end
+  endtask
+
+  task automatic expect_status(input logic [31:0] value, input string what);
+    logic [31:0] status;
+    ahb_read(STATUS, status, what);
+    if (status != value) fail($sformatf("%s: STATUS %02h, expected %02h", what, status, value));
+  endtask
+
+  // the write is issued just after an hclk edge, in the core cycle returned
+  task automatic issue_write(input logic [11:0] addr, input logic [31:0] data, output int id, output longint at);
+    @(posedge hclk);
+    #0.05;
+    master.issue_raw(addr, 1'b1, data, 3'd2, 2'b10, 1'b1, 0, id);
+    at = cycle;
+  endtask
+
+  task automatic finish_write(input int id, input string what);
+    master.wait_id(id);
+    if (master.aborted[id] || master.resp[id])
+      fail($sformatf("%s: write answered %s, expected OKAY", what, master.aborted[id] ? "nothing" : "ERROR"));
+  endtask
+
+  // bring-up
+  task automatic bring_up();
+    logic [31:0] id_value;
+    hresetn = 0;
+    core_rst_n = 0;
+    @(posedge core_clk);
+    check_on = 1;
+    core_cycles(6);
+    #0.37;
+    mark = cycle + 1;
+    core_rst_n = 1;
+    hclk_cycles(3);
+    #0.2;
+    hresetn = 1;
+    hclk_cycles(14);
+    ahb_read(ID, id_value, "bring-up");
+    if (id_value[31:4] != 28'h4E4E000) fail($sformatf("ID reads %08h", id_value));
+  endtask
+
+  // a new b3 through the shadow bank and COMMAND.SWAP, so that words before a
+  // reset give an output unlike the zero of words after it
+  task automatic load_bias();
+    logic [31:0] status;
+    int polls;
+    out_known = 0;
+    ahb_write(SHADOW + 12'(4 * B3_INDEX), 32'(B3_VALUE), "shadow b3");
+    ahb_write(COMMAND, CMD_SWAP, "COMMAND.SWAP");
+    polls = 0;
+    do begin
+      ahb_read(STATUS, status, "swap");
+      polls++;
+    end while ((status & ST_SWAP_PENDING) != 0 && polls < 50);
+    if ((status & ST_SWAP_PENDING) != 0) fail("swap still pending after 50 STATUS reads");
+    @(posedge core_clk);
+    out_value = BIASED_OUT;
+    out_known = 1;
+    core_cycles(LATENCY + 8);
+  endtask
+
+  // first outputs after a release
+  task automatic expect_first(input longint soft_cycle, input longint link_cycle, input string what);
+    if (first_soft != soft_cycle)
+      fail($sformatf("%s: first soft_valid after the reset in cycle %s, expected %s",
+                     what, first_soft < 0 ? "none" : rel(first_soft), rel(soft_cycle)));
+    if (first_link != link_cycle)
+      fail($sformatf("%s: first wchain_out_valid after the reset in cycle %s, expected %s",
+                     what, first_link < 0 ? "none" : rel(first_link), rel(link_cycle)));
+    note($sformatf("%s: first soft_valid %s, first wchain_out_valid %s", what,
+                   first_soft < 0 ? "none" : rel(first_soft), first_link < 0 ? "none" : rel(first_link)));
+  endtask
+
+  task automatic recover();
+    core_cycles(LATENCY + 20);
+    hclk_cycles(16);
+  endtask
+
+  // first word after a reset
+  task automatic test_reset_first();
+    realtime offsets [5] = '{0.03, 0.2, 0.47, 0.7, 0.9};
+    string what;
+
+    continuous = 1;
+    chain_on = 1;
+    bring_up();
+    recover();
+    mark_name = "q";
+
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      core_cycles(4);
+      foreach (offsets[k]) begin
+        what = $sformatf("test_mode %0d, core_rst_n low for three cycles, rising %0.2f ns into cycle q-1",
+                         mode, offsets[k]);
+        load_bias();
+        @(posedge core_clk);
+        #(offsets[k]);
+        mark = cycle + 4;
+        core_rst_n = 0;
+        repeat (3) @(posedge core_clk);
+        #(offsets[k]);
+        core_rst_n = 1;
+        recover();
+
+        // the synchronizer holds edges q and q+1, so cycle q+1 brings the first
+        // word and message taken; with test_mode 1 edge q-1 is the last in
+        // reset, and those of cycle q-1, taken at edge q, are the first
+        if (mode == 0) expect_first(mark + 13, mark + 3, what);
+        else expect_first(mark + 11, mark + 1, what);
+      end
+    end
+    test_mode = 0;
+  endtask
+
+  // short reset pulses
+  task automatic test_reset_short();
+    realtime falls [6] = '{0.02, 0.35, 0.5, 0.69, 0.12, 0.88};
+    realtime widths [6] = '{0.03, 0.08, 0.15, 0.23, 0.23, 0.03};
+    realtime mode_falls [4] = '{0.6, 0.9, 0.3, 0.85};
+    realtime mode_rises [4] = '{0.1, 0.03, 0.5, 0.85};
+    string what;
+
+    continuous = 1;
+    chain_on = 1;
+    bring_up();
+    recover();
+    mark_name = "e";
+
+    // a pulse between edges e-1 and e holds edges e and e+1
+    foreach (falls[k]) begin
+      what = $sformatf("core_rst_n low for %0.0f ps from %0.2f ns into cycle e-1", widths[k] * 1000.0, falls[k]);
+      load_bias();
+      @(posedge core_clk);
+      #(falls[k]);
+      mark = cycle + 1;
+      core_rst_n = 0;
+      #(widths[k]);
+      core_rst_n = 1;
+      recover();
+      expect_first(mark + 13, mark + 3, what);
+    end
+
+    // with test_mode 1, low at edge e alone
+    test_mode = 1;
+    core_cycles(4);
+    foreach (mode_falls[k]) begin
+      what = $sformatf("test_mode 1, core_rst_n falling %0.2f ns into cycle e-1 and rising %0.2f ns into cycle e",
+                       mode_falls[k], mode_rises[k]);
+      load_bias();
+      @(posedge core_clk);
+      #(mode_falls[k]);
+      mark = cycle + 1;
+      core_rst_n = 0;
+      @(posedge core_clk);
+      #(mode_rises[k]);
+      core_rst_n = 1;
+      recover();
+      expect_first(mark + 12, mark + 2, what);
+    end
+    test_mode = 0;
+  endtask
+
+  // BATCH written while a batch is armed
+  string reads = "";
+  int    read_faults = 0;
+
+  task automatic status_after(input int count, input logic [31:0] value);
+    logic [31:0] status;
+    ahb_read(STATUS, status, "STATUS");
+    reads = {reads, $sformatf(" %0d:%02h", count, status)};
+    if (status != value) begin
+      read_faults++;
+      reads = {reads, $sformatf("(expected %02h)", value)};
+    end
+  endtask
+
+  task automatic case_end(input string what);
+    if (read_faults > 0) fail($sformatf("%s; STATUS after n valid words:%s", what, reads));
+    else note($sformatf("%s; STATUS after n valid words:%s", what, reads));
+    reads = "";
+    read_faults = 0;
+  endtask
+
+  task automatic arm(input int batch, input int decim, input string what);
+    ahb_write(BATCH, batch, what);
+    ahb_write(DECIM, decim, what);
+    ahb_write(COMMAND, CMD_ARM, what);
+  endtask
+
+  task automatic batch_grown_and_cut();
+    longint last;
+    logic [31:0] value;
+    int sent;
+    int step;
+    string what;
+
+    what = "(a) BATCH 32 at the arm, BATCH 8 written after 12 valid words";
+    arm(32, 1, what);
+    send_words(12, last);
+    core_cycles(SETTLE);
+    status_after(12, ST_ARMED);
+    ahb_write(BATCH, 8, what);
+    ahb_read(BATCH, value, what);
+    if (value != 8) fail($sformatf("%s: BATCH reads %0d", what, value));
+
+    // single words around the 32nd, groups of four elsewhere
+    sent = 12;
+    while (sent < 80) begin
+      step = (sent >= 28 && sent < 32) ? 1 : 4;
+      send_words(step, last);
+      sent += step;
+      core_cycles(SETTLE);
+      status_after(sent, sent >= 32 ? ST_DONE : ST_ARMED);
+    end
+    case_end(what);
+
+    what = "(a) next arm, BATCH 8 standing";
+    ahb_write(COMMAND, CMD_ARM, what);
+    send_words(7, last);
+    core_cycles(SETTLE);
+    status_after(7, ST_ARMED);
+    send_words(1, last);
+    core_cycles(SETTLE);
+    status_after(8, ST_DONE);
+    send_words(8, last);
+    core_cycles(SETTLE);
+    status_after(16, ST_DONE);
+    case_end(what);
+  endtask
+
+  // the word that completes the batch is placed 1 to 32 cycles after the
+  // BATCH write is issued, which moves the landing of the write across its
+  // take and its record write
+  task automatic batch_raised_at_end();
+    longint last;
+    longint at;
+    int id;
+    string what;
+
+    for (int offset = 1; offset <= 32; offset++) begin
+      what = $sformatf("(b) BATCH 8 at the arm, BATCH 16 issued %0d cycles before the 8th word", offset);
+      arm(8, 1, what);
+      send_words(7, last);
+      core_cycles(SETTLE);
+      status_after(7, ST_ARMED);
+      issue_write(BATCH, 16, id, at);
+      send_word_at(at + offset);
+      finish_write(id, what);
+      wait_cycle(at + offset + SETTLE);
+      status_after(8, ST_DONE);
+      send_words(40, last);
+      core_cycles(SETTLE);
+      status_after(48, ST_DONE);
+      case_end(what);
+    end
+  endtask
+
+  task automatic batch_cut_at_record();
+    longint last;
+    longint at;
+    int id;
+    string what;
+
+    for (int offset = 1; offset <= 32; offset++) begin
+      what = $sformatf("(c) BATCH 16 DECIM 200 at the arm, BATCH 4 issued %0d cycles before the 800th word", offset);
+      arm(16, 200, what);
+      send_words(799, last);
+      core_cycles(SETTLE);
+      status_after(799, ST_ARMED);
+      issue_write(BATCH, 4, id, at);
+      send_word_at(at + offset);
+      finish_write(id, what);
+      wait_cycle(at + offset + SETTLE);
+      status_after(800, ST_ARMED);
+      send_words(200, last);
+      core_cycles(SETTLE);
+      status_after(1000, ST_ARMED);
+      send_words(2199, last);
+      core_cycles(SETTLE);
+      status_after(3199, ST_ARMED);
+      send_words(1, last);
+      core_cycles(SETTLE);
+      status_after(3200, ST_DONE);
+      send_words(200, last);
+      core_cycles(SETTLE);
+      status_after(3400, ST_DONE);
+      case_end(what);
+    end
+  endtask
+
+  task automatic test_batch_armed();
+    bring_up();
+    batch_grown_and_cut();
+    batch_raised_at_end();
+    batch_cut_at_record();
+  endtask
+
+  // ARM at the end of the batch before it
+  // the first batch begins on the first word of a gapless stream; the second
+  // must end on its 105th word, so the single words it still needs after the
+  // stream stops give the word it began on, and thus its landing
+  bit landed [int];
+
+  task automatic arm_end_case(input int target, output int landing);
+    realtime issue_time;
+    longint expected;
+    longint start;
+    longint at;
+    longint stop;
+    longint last;
+    logic [31:0] status;
+    int id;
+    int extra;
+    int bad;
+    string seen;
+    string what;
+
+    ahb_write(COMMAND, CMD_ARM, "first arm");
+    expect_status(ST_ARMED, "first arm, before the stream");
+
+    issue_time = hclk_edge + HCLK_PERIOD * $ceil(150.0 * period_ns / HCLK_PERIOD);
+    expected = cycle + longint'($floor((issue_time + REQUEST_NS - core_edge) / period_ns + 1.0e-6)) + 1
+               + ARM_EDGES;
+    start = expected - target;
+    run_from = start;
+    run_to = NEVER;
+    #(issue_time - $realtime - 0.5);
+    issue_write(COMMAND, CMD_ARM, id, at);
+    stop = expected + 100;
+    run_to = stop;
+    finish_write(id, "second arm");
+
+    bad = 0;
+    seen = "";
+    while (cycle < stop) begin
+      ahb_read(STATUS, status, "second batch");
+      seen = {seen, $sformatf(" %02h", status)};
+      if (status != ST_ARMED) bad++;
+    end
+    wait_cycle(stop + SETTLE);
+
+    extra = 0;
+    forever begin
+      send_words(1, last);
+      extra++;
+      core_cycles(SETTLE);
+      ahb_read(STATUS, status, "second batch, single words");
+      seen = {seen, $sformatf(" %02h", status)};
+      if (status == ST_DONE || extra >= 20) break;
+      if (status != ST_ARMED) bad++;
+    end
+    run_from = NEVER;
+    run_to = -1;
+
+    landing = int'(stop - 104 + extra - start);
+    what = $sformatf("second arm landing %0d cycles after the first (aimed at %0d)", landing, target);
+    if (status != ST_DONE) fail($sformatf("%s: not done after %0d single words, STATUS reads%s", what, extra, seen));
+    else if (bad > 0) fail($sformatf("%s: STATUS reads%s, expected %02h until done", what, seen, ST_ARMED));
+    else note($sformatf("%s: STATUS reads%s", what, seen));
+    if (landing < target - 4 || landing > target + 4)
+      fail($sformatf("%s: the second batch did not end on its 105th word", what));
+
+    send_words(30, last);
+    core_cycles(SETTLE);
+    expect_status(ST_DONE, {what, ", 30 valid words after done"});
+  endtask
+
+  task automatic test_arm_end();
+    int landing;
+    int aimed [int];
+
+    bring_up();
+    ahb_write(BATCH, 15, "setup");
+    ahb_write(DECIM, 7, "setup");
+
+    for (int target = 106; target <= 128; target++) begin
+      arm_end_case(target, landing);
+      aimed[target] = landing;
+      landed[landing] = 1;
+    end
+
+    // a landing off its aim is tried again with the aim moved by the miss
+    for (int target = 106; target <= 128; target++) begin
+      if (!landed.exists(target)) begin
+        arm_end_case(2 * target - aimed[target], landing);
+        landed[landing] = 1;
+      end
+    end
+    for (int d = 106; d <= 128; d++)
+      if (!landed.exists(d)) fail($sformatf("no case landed the second arm %0d cycles after the first", d));
+  endtask
+
+  // watchdog and test selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) fail("no +test given");
+    fork
+      begin
+        #(LIMIT_NS);
+        $display("BENCH FAIL: watchdog expired in test %s", test_name);
+        $fatal(1, "watchdog");
+      end
+    join_none
+    note($sformatf("test %s, core period %0.3f ns", test_name, period_ns));
+    case (test_name)
+      "reset_first": test_reset_first();
+      "reset_short": test_reset_short();
+      "batch_armed": test_batch_armed();
+      "arm_end":     test_arm_end();
+      default: fail({"unknown test ", test_name});
+    endcase
+    core_cycles(LATENCY + 4);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %s (%0d failures)", first_failure, errors);
+      $fatal(1, "bench failed");
+    end
+  end
+
+endmodule
