@@ -317,9 +317,10 @@ release that its timing reads.
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and released through a synchronizer in
-each clock domain. ``hresetn`` is the AHB half's synchronous reset, taken at its
-pin. A reset of one domain leaves the other running, and the ports behave as
+``core_rst_n`` is asserted asynchronously and released through the core's reset
+synchronizer, and the AHB half takes it as a core-reset flag through a catch flop
+and two plain ``hclk`` flops. ``hresetn`` is the AHB half's synchronous reset, taken
+at its pin. A reset of one domain leaves the other running, and the ports behave as
 below. The full behaviour is in the Crinoid-NNE interface, Crossing and resets and
 Resets.
 
@@ -330,13 +331,15 @@ Resets.
      - at the ports while asserted
      - after release
    * - ``core_rst_n``
-     - ``soft_out`` and ``soft_valid`` are 0, ``sample_valid`` is ignored,
-       ``wchain_out_valid`` is 0 and nothing is forwarded, and every AHB-Lite
-       transfer ends with ERROR once the synchronized flag is set (within 3
-       ``hclk`` cycles)
+     - from the first ``core_clk`` edge after the fall ``soft_out``,
+       ``soft_valid`` and ``wchain_out_valid`` are 0, ``sample_valid`` is
+       ignored and nothing is forwarded, and every AHB-Lite transfer ends with
+       ERROR once the synchronized flag is set (within 3 ``hclk`` cycles)
      - every register, bank and table is at its reset value, so the cluster is a
-       follower with ``SWAP_DELAY`` = 0 and must be programmed again, and the
-       pipeline holds its reset value for 12 cycles
+       follower with ``SWAP_DELAY`` = 0 and must be programmed again; for a rise
+       in cycle q-1 the sample word and chain message of cycle q+1 are the first
+       taken (cycle q-1 with ``test_mode`` = 1), and the flag clears at the third
+       ``hclk`` edge after the rise, or the fourth for a rise close to an edge
    * - ``hresetn``
      - ``hreadyout`` is 1 and ``hresp`` is 0, while the core equalizes, forwards
        the chain and runs its engine, and a core access already started completes
@@ -454,9 +457,11 @@ programmed as below.
 An added register is clocked by ``core_clk`` and takes a message in every cycle,
 with no enable, so that the chain keeps its order and its rate of one message per
 cycle. Its valid bit is reset by ``core_rst_n``, like the clusters' ``wchain_out``
-registers. A follower ignores its chain input for one cycle only after its reset
-ends, so a message left in an added register by a short reset would otherwise be
-taken as a new one.
+registers. A follower does not take the message of the last cycle of its reset,
+which its input register still holds as reset ends, because a message left in an
+added register by a short reset would otherwise be taken as a new one. It takes
+every message from the first cycle after its reset ends, cycle q+1 for a rise of
+``core_rst_n`` in cycle q-1 (Crinoid-NNE interface, Resets).
 
 The rule follows from the interface. Cluster j swaps at the edge E_j +
 ``SWAP_DELAY`` + 1, where E_j is the edge at which it loads the swap message into
@@ -529,7 +534,8 @@ inverts the data (Crinoid-NNE plan, Scan). ``make cluster-scan-sim`` reports the
 length of every chain.
 
 In functional use ``scan_en`` and ``test_mode`` must be held at 0. ``test_mode``
-bypasses both reset synchronizers, so with it at 1 the release of ``core_rst_n``
+bypasses the core reset synchronizer and the flops of the core-reset flag, so with
+it at 1 the release of ``core_rst_n``
 reaches the registers unsynchronized.
 
 Memories

@@ -119,7 +119,8 @@ or last flop, except the AHB-Lite address-phase decode described under
      - in
      - 1
      -
-     - test mode, 0 in functional use; bypasses the reset synchronizers
+     - test mode, 0 in functional use; bypasses the core reset synchronizer and
+       the flops of the AHB half's core-reset flag
    * - ``scan_in``
      - in
      - 20
@@ -197,9 +198,10 @@ and a word can be presented in every cycle, so the cluster delivers four symbols
 per cycle. Words with ``sample_valid`` low still pass through the pipeline; their
 soft outputs are computed but ``soft_valid`` is low.
 
-While the core domain is in reset ``soft_valid`` is 0, ``soft_out`` is 0 and
-``sample_valid`` is ignored. The pipeline holds its reset value until twelve
-cycles after reset ends.
+From the first ``core_clk`` edge after ``core_rst_n`` falls, ``soft_valid``,
+``soft_out`` and ``wchain_out_valid`` are 0, and ``sample_valid`` is ignored until
+reset ends. The first word taken after a reset is the one given under `Resets`_,
+and the pipeline holds its reset value until that word's soft outputs appear.
 
 Weight sets and swap
 --------------------
@@ -251,7 +253,8 @@ accepted and ignored.
      - 12
 
 A parameter value travels as 14 bits. A 6-bit weight takes bits 5 to 0 and a
-12-bit bias bits 11 to 0. The higher bits are ignored.
+12-bit bias bits 11 to 0. The higher bits are ignored by the receiver, and the
+leader sends every value sign-extended to 14 bits.
 
 Capture
 =======
@@ -261,10 +264,12 @@ Software arms a batch with ``COMMAND.ARM`` (or the engine arms one in automatic
 mode). From the first valid word that enters the slice after the arm, the slice
 counts valid words and records every D-th one (the D-th, 2D-th, and so on, with D
 from ``DECIM``), up to ``BATCH`` records at addresses 0 to ``BATCH``-1. It then
-stops and sets its ``STATUS.DONE`` bit. An arm clears the done bits and restarts
-the count. A write of ``DECIM`` while a batch is armed takes effect
-from the next record, because the count is reloaded from ``DECIM`` after each
-record. Arming takes effect in every slice on the same word, so the four
+stops and sets its ``STATUS.DONE`` bit, and takes no record until the next arm.
+An arm clears the done bits and restarts the count. A batch and its merge are
+governed by the ``BATCH`` value that stands when the batch is armed, and a
+``BATCH`` write accepted after the arm governs the next batch. A write of
+``DECIM`` while a batch is armed takes effect from the next record, because the
+count is reloaded from ``DECIM`` after each record. Arming takes effect in every slice on the same word, so the four
 slices record the same words.
 
 .. list-table::
@@ -305,8 +310,9 @@ The engine runs only in the leader (``CTRL.LEADER`` = 1). ``COMMAND.START``
 starts an update, which sets ``STATUS.BUSY`` until the update has ended, and runs
 these steps in order.
 
-1. Merge. For each slice s and record r below ``BATCH``, record n = s*BATCH + r
-   is written to ``u_batch`` as word 2n (window) and word 2n+1 (hidden).
+1. Merge. With B the ``BATCH`` of the armed batch (see `Capture`_), for each
+   slice s and record r below B, record n = s*B + r is written to ``u_batch`` as
+   word 2n (window) and word 2n+1 (hidden).
 2. Clear. The gradient sum of every used parameter is set to 0.
 3. Gradients. For every record n, in order, every gradient term below is added to
    its parameter's gradient sum.
@@ -327,7 +333,9 @@ For a used index p below 0x80, word p of ``u_weights`` holds the master ``M``
 (16-bit) in bits 15 to 0 and the gradient sum ``G`` (16-bit) in bits 31 to 16.
 The datapath value of a weight is ``sat6((M + 128) >>> 8)`` and of a bias
 ``sat12((M + 8) >>> 4)``. Words 0x80 + m and 0xC0 + m hold the engine's copies of
-``T1[m]`` and ``T2[m]`` in bits 5 to 0 (upper bits zero).
+``T1[m]`` and ``T2[m]`` in bits 5 to 0 (upper bits zero when written through
+``T1`` or ``T2``). A write through 0x400 changes only the ``u_weights`` word, not
+the slices' table.
 
 Gradient terms
 --------------
@@ -418,15 +426,17 @@ Follower
 A follower (``CTRL.LEADER`` = 0) forwards every message it receives: a message on
 ``wchain_in`` in cycle n appears on ``wchain_out`` in cycle n+2, unchanged. It
 loads each parameter message into its shadow banks, except during its own swap
-window. A parameter message that arrives in the swap window is forwarded but not
-loaded, and sets ``STATUS.CHAIN_DROP``.
+window. A message is in the swap window when the edge that loads it into
+``wchain_out`` lies from E + 1 to S + 10 (see `Swap offset`_). A parameter message
+in the swap window is forwarded but not loaded, and sets ``STATUS.CHAIN_DROP``.
 
 Swap offset
 -----------
 
 Every cluster, the leader included, schedules its own swap when a swap message is
 loaded into its ``wchain_out`` register, at edge E (so the message is on
-``wchain_out`` in the cycle after E). The swap edge is S = E + ``SWAP_DELAY`` + 1.
+``wchain_out`` in the cycle after E). The swap edge is S = E + ``SWAP_DELAY`` + 1, with
+``SWAP_DELAY`` as it stands at E.
 The word on ``sample_in`` in the cycle before S is the first word computed with
 the new set, and its soft outputs appear 12 cycles later. A follower's E is 2
 cycles after the previous cluster's, plus one cycle for every register that the
@@ -437,8 +447,7 @@ With no added register this is 48 - 2j, and the 6-bit field allows at most 15
 added registers over the lane. ``COMMAND.SWAP`` in a follower schedules a local swap as if a swap message
 had been loaded at the edge that completes the command's core access.
 
-A swap message that arrives while a swap is pending is forwarded and otherwise
-ignored.
+A swap message in the swap window is forwarded and otherwise ignored.
 
 AHB-Lite slave
 ==============
@@ -482,8 +491,9 @@ synchronizer, so the first address phase after its release is captured. After
 ``hresetn`` is released, and after the synchronized core-reset flag clears, the
 AHB half waits a guard of 12 ``hclk`` cycles before it raises a request. A
 transfer that arrives during the guard is held with wait states and carried out
-after it. The guard covers the longest core access plus both synchronizers, so an
-acknowledge left from before the reset has fallen before a new request is raised.
+after it. A core access whose request falls before it ends raises no
+acknowledge, and the guard outlasts an acknowledge raised before the fall, so no
+acknowledge from before a reset completes a new transfer.
 
 While ``hresetn`` is asserted, ``hreadyout`` is 1 and ``hresp`` is 0, and the core
 keeps equalizing with its current weights and tables. A transfer that the core had
@@ -494,8 +504,9 @@ waiting for the core is completed with ERROR. A core half that leaves reset and
 finds a request raised answers it at once with an acknowledge carrying the error
 flag, so the AHB half completes that transfer with ERROR. No reset of either
 domain, however short, leaves the AHB half waiting. The synchronized core-reset
-flag is set within 3 ``hclk`` cycles of ``core_rst_n`` falling and clears within
-3 ``hclk`` cycles of the core domain leaving reset.
+flag is set within 3 ``hclk`` cycles of ``core_rst_n`` falling. It clears at the
+third ``hclk`` edge after ``core_rst_n`` rises, or at the fourth when the rise comes
+close to an edge.
 
 Order on shared resources
 -------------------------
@@ -522,11 +533,12 @@ Order on shared resources
      - engine, chain, AHB, swap
      - the engine writes only while ``BUSY``, when AHB shadow writes get ERROR; in
        the swap window AHB shadow writes get ERROR and chain loads are dropped; in
-       a follower, a chain load and an AHB shadow write in the same cycle go chain
-       first, and the AHB write one cycle later
+       a follower an AHB shadow write waits for the first cycle without a chain
+       load
    * - tables
      - AHB only
-     - AHB table writes get ERROR while ``BUSY``
+     - AHB table writes get ERROR while ``BUSY``; in a follower an AHB table write
+       waits for the first cycle without a chain load
 
 Register map
 ============
@@ -553,7 +565,8 @@ gets ERROR.
      - RO
      - 0
      - bit 0 ``BUSY``; bit 1 ``ARMED``; bits 5:2 ``DONE`` (slice 3 to 0);
-       bit 6 ``SWAP_PENDING``; bit 7 ``CHAIN_DROP``
+       bit 6 ``SWAP_PENDING``; bit 7 ``CHAIN_DROP``. ``ARMED`` is 1 from an arm
+       until every slice's batch is complete
    * - 0x008
      - ``BATCH``
      - RW
@@ -598,7 +611,8 @@ gets ERROR.
      - ``COMMAND``
      - WO
      -
-     - bit 0 ``ARM``; bit 1 ``START``; bit 2 ``SWAP``; bit 3 clears ``CHAIN_DROP``
+     - bit 0 ``ARM``; bit 1 ``START``; bit 2 ``SWAP``; bit 3 clears ``CHAIN_DROP``;
+       reads return 0
    * - 0x02C
      - ``ID``
      - RO
@@ -612,15 +626,15 @@ gets ERROR.
    * - 0x800 + 4m
      - ``T1[m]``
      - RW
-     - 0
+     - slices' table 0; reads return the ``u_weights`` word, which is not reset
      - m = 0 to 63, bits 5:0; writes the slices' table and word 0x80 + m of
-       ``u_weights``; reads word 0x80 + m
+       ``u_weights``; reads word 0x80 + m whole
    * - 0x900 + 4m
      - ``T2[m]``
      - RW
-     - 0
+     - slices' table 0; reads return the ``u_weights`` word, which is not reset
      - m = 0 to 63, bits 5:0; writes the slices' table and word 0xC0 + m of
-       ``u_weights``; reads word 0xC0 + m
+       ``u_weights``; reads word 0xC0 + m whole
    * - 0xC00 + 4p
      - shadow parameter p
      - WO
@@ -659,14 +673,20 @@ Write rules
      - always
 
 ``COMMAND`` bits act in the order ``ARM``, ``START``, ``SWAP`` when several are set,
-and the whole write gets ERROR if any of them would. ``LEADER`` changes only while
+and the whole write gets ERROR if any of them would, each judged after the earlier
+ones act, so ``ARM`` with ``START`` and ``START`` with ``SWAP`` always get ERROR.
+A ``BATCH`` write while a batch is armed is accepted and governs the next batch. ``LEADER`` changes only while
 the engine is idle, which the first rule ensures.
 
 Automatic mode
 --------------
 
-With ``CTRL.AUTO`` = 1 in the leader, the engine arms a new batch as soon as an
-update ends, and starts the next update when every slice is done. Software can
+With ``CTRL.AUTO`` = 1 in the leader, the engine starts an update whenever it is
+idle and every slice is done with a batch armed after the last update began, the
+first update included. At the end of each update it arms a new batch. The
+automatic arm acts as a ``COMMAND.ARM`` whose core access completes two edges
+after the edge at which the update's swap message is loaded into ``wchain_out``,
+so it takes the ``BATCH`` that stood while the update ran. Software can
 read ``u_weights`` at any time and the engine stalls one cycle for each read.
 
 Resets
@@ -682,18 +702,27 @@ Resets
      - the core domain: both slice banks, tables, registers, engine, capture
        state, weight chain, pipeline
      - the AHB half answers ERROR while the flag is set and completes a waiting
-       transfer with ERROR; ``soft_valid`` and ``wchain_out_valid`` are 0
+       transfer with ERROR; from the first ``core_clk`` edge after
+       ``core_rst_n`` falls, ``soft_valid``, ``soft_out`` and
+       ``wchain_out_valid`` are 0
    * - ``hresetn``
      - the AHB half and its side of the handshake
      - the core equalizes on, the engine runs on, and a started core access
        completes unreported
 
 ``core_rst_n`` passes a reset synchronizer (asynchronous assertion, release after
-two ``core_clk`` edges, bypassed by ``test_mode``). The AHB half's core-reset flag
-comes from a second such synchronizer on ``hclk``, fed from the pin, so a
-``core_rst_n`` pulse of any length sets it. With ``test_mode`` = 1 both are
-bypassed and the flag follows ``core_rst_n`` with no delay, so a transfer whose
-address phase starts after ``core_rst_n`` has risen is never refused for the flag.
+two ``core_clk`` edges, bypassed by ``test_mode``). Every port of the core domain
+leaves reset on the same edge. For a rise of ``core_rst_n`` in cycle q-1 the
+synchronizer's edges are q and q+1, and the sample word and the chain message of
+cycle q+1 are the first that the cluster takes, so that word's soft outputs
+appear in cycle q+13. With ``test_mode`` = 1 the first word and message taken are
+those of cycle q-1, in which ``core_rst_n`` rises.
+
+The AHB half's core-reset flag comes from a flop on ``hclk`` that ``core_rst_n``
+clears at once, so a pulse of any length sets it, followed by two plain ``hclk``
+flops. With ``test_mode`` = 1 the flag follows ``core_rst_n`` with no delay, so a
+transfer whose address phase starts after ``core_rst_n`` has risen is never
+refused for the flag.
 
 The shadow and active banks, the tables and the registers reset to zero, except
 ``BATCH``, ``DECIM`` and ``TARGET``, which reset to the values in the register map.
@@ -706,7 +735,7 @@ Slice ports
 ===========
 
 The slice's ports are registered at the slice's edge. Its inputs come from top
-flops and its outputs go to top flops, so each crossing of the slice edge is one
+flops (``rst_n`` from the core reset synchronizer) and its outputs go to top flops, so each crossing of the slice edge is one
 flop-to-flop path of one cycle.
 
 .. list-table::
@@ -780,11 +809,11 @@ flop-to-flop path of one cycle.
    * - ``cap_decim``
      - in
      - 16
-     - D, static while armed
+     - D, taken again after each record
    * - ``cap_batch``
      - in
      - 6
-     - ``BATCH``, static while armed
+     - ``BATCH`` of the armed batch, static while armed
    * - ``cap_done``
      - out
      - 1

@@ -594,16 +594,26 @@ Resets
 ``core_rst_n`` is asserted asynchronously. It passes an ``nne_reset_sync``
 (asynchronous assertion, release after two ``core_clk`` edges), whose output is the
 synchronous reset of the whole core domain and drives each slice's ``rst_n``. The
-slice registers ``rst_n`` once at its edge and resets from that copy. In test mode
-the synchronizer passes ``core_rst_n`` straight through, so the tester controls
-the reset from the pin. A second ``nne_reset_sync``, clocked by ``hclk`` and fed
-from the same pin, gives the AHB half its core-reset flag, so that a core reset
-shorter than an ``hclk`` cycle still fails a waiting transfer. The four flops of
-these two synchronizers are the only flops with an asynchronous reset, and they are
-on no scan chain. Every other flop has a synchronous reset or none, so each one
-has a scan twin. The engine takes the core synchronizer's output directly, so its
-reset is asserted from the first instant; the slices take a registered copy. The
-memories are not reset.
+slice registers ``rst_n`` once at its edge and resets from that copy, so the
+slices enter and leave reset one edge after the top, as their window register
+follows the top's sample input register by one stage. The top's done register,
+which takes the slices' done bits, is held by a copy of the reset one edge later
+as well. Most pipeline stages have no reset and still carry values from before a
+reset after it ends, so the top's stage-12 register stays at its reset value for
+the eleven cycles after reset ends, until the first word taken after the reset
+reaches it. Every port therefore leaves reset on one edge, and no word from before
+a reset reaches ``soft_out`` after it. In test mode the synchronizer passes
+``core_rst_n`` straight through, so the tester controls the reset from the pin.
+
+The AHB half takes its core-reset flag from ``nne_reset_flag`` on ``hclk``: a catch
+flop that the pin clears at once, so that a core reset shorter than an ``hclk``
+cycle still fails a waiting transfer, and two plain flops after it, so that the
+state machine never takes the asynchronous clear as data. Test mode bypasses it as
+well. The two flops of the core synchronizer and the catch flop are the only flops
+with an asynchronous reset, and they are on no scan chain. Every other flop has a
+synchronous reset or none, so each one has a scan twin. The engine takes the core
+synchronizer's output directly, so its reset is asserted from the first instant.
+The memories are not reset.
 
 ``hresetn`` is the AHB half's synchronous reset, taken at its pin with no
 synchronizer. AHB-Lite already releases it synchronously to ``hclk``, and a
@@ -613,10 +623,12 @@ same 1.25 ns input budget as the other AHB-Lite inputs.
 
 After ``hresetn`` is released, and after the synchronized core-reset flag clears,
 the AHB half waits 12 ``hclk`` cycles before it raises a request. The guard must
-outlast an acknowledge left from before the reset. The worst case is a request
-raised just before a one-cycle ``hresetn``. The core half will then carry out the
-access it had started, raise its acknowledge, see the request low, drop the
-acknowledge, and the AHB half will see it fall two ``hclk`` edges later.
+outlast an acknowledge left from before the reset. A core access whose request
+falls before it ends raises no acknowledge, however long it waits, so only an
+acknowledge raised before the core sees the fall is left. The worst case is a
+request raised just before a one-cycle ``hresetn`` whose access ends as the fall
+reaches the core. The core half raises its acknowledge, sees the request low,
+drops the acknowledge, and the AHB half sees it fall two ``hclk`` edges later.
 
 .. list-table::
    :header-rows: 1
@@ -627,9 +639,6 @@ acknowledge, and the AHB half will see it fall two ``hclk`` edges later.
    * - request seen in the core (two edges and one cycle of alignment)
      - 3 ``core_clk`` cycles
      - 2.8
-   * - longest core access, from the request seen to the acknowledge
-     - 8 ``core_clk`` cycles
-     - 7.5
    * - acknowledge dropped after the low request is seen
      - 1 ``core_clk`` cycle
      - 0.9
@@ -638,14 +647,14 @@ acknowledge, and the AHB half will see it fall two ``hclk`` edges later.
      - 7.5
    * - total from the request's fall
      -
-     - 18.8
+     - 11.2
 
 With one ``hclk`` cycle of reset and 12 of guard, the guard ends at least
-2.5 + 30 = 32.5 ns after the request fell, which leaves more than 5 ``hclk``
-cycles of margin. The core half must therefore answer every access
-within 8 ``core_clk`` cycles of seeing the request. No core access comes near that,
-because an AHB read wins the ``u_weights`` port and every write that could wait gets
-ERROR instead.
+2.5 + 30 = 32.5 ns after the request fell, which leaves more than 8 ``hclk``
+cycles of margin. The length of a core access does not enter the bound. In a
+follower a shadow or table write waits for a cycle without a chain load, so a
+stream of loads can hold it for the stream's whole length (51 loads for a lane's
+update at the built H).
 
 A reset of one domain leaves the other running. A core reset alone resets the
 slices, tables, banks, registers, engine, capture state, chain and pipeline, while
@@ -683,7 +692,7 @@ can sample it.
    * - core-reset flag
      - pin
      - ``hclk``
-     - ``nne_reset_sync`` on ``hclk``
+     - ``nne_reset_flag``: a catch flop cleared by the pin, then two flops
    * - address, write data, direction
      - ``hclk``
      - ``core_clk``
