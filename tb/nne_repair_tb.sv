@@ -12,8 +12,11 @@ module nne_repair_tb;
   localparam logic [11:0] STATUS  = 12'h004;
   localparam logic [11:0] BATCH   = 12'h008;
   localparam logic [11:0] DECIM   = 12'h00C;
+  localparam logic [11:0] SHIFT   = 12'h018;
   localparam logic [11:0] COMMAND = 12'h028;
   localparam logic [11:0] ID      = 12'h02C;
+  localparam logic [11:0] TABLE1  = 12'h800;
+  localparam logic [11:0] TABLE2  = 12'h900;
   localparam logic [11:0] SHADOW  = 12'hC00;
 
   localparam logic [31:0] ST_ARMED        = 32'h02;
@@ -22,10 +25,18 @@ module nne_repair_tb;
   localparam logic [31:0] CMD_ARM         = 32'h1;
   localparam logic [31:0] CMD_SWAP        = 32'h4;
 
-  // w3 resets to zero, so b3 alone sets every soft output
-  localparam int          B3_INDEX   = 'h5C;
-  localparam logic [6:0]  B3_VALUE   = 7'h25;
-  localparam logic [27:0] BIASED_OUT = {4{B3_VALUE}};
+  // parameter index
+  localparam int W1_BASE  = 'h00;
+  localparam int B1_BASE  = 'h30;
+  localparam int W2_BASE  = 'h38;
+  localparam int B2_BASE  = 'h50;
+  localparam int W3_BASE  = 'h58;
+  localparam int B3_INDEX = 'h5C;
+
+  // shifts of the loaded set
+  localparam logic [3:0] SHIFT1 = 4'd6;
+  localparam logic [3:0] SHIFT2 = 4'd5;
+  localparam logic [3:0] SHIFT3 = 4'd6;
 
   // a record is written 9 cycles after its word is taken, so a STATUS read waits this long
   localparam int SETTLE = 24;
@@ -126,6 +137,7 @@ module nne_repair_tb;
   );
 
   // failures
+  bit    check_on = 0;
   int    errors = 0;
   string first_failure = "";
   string test_name = "";
@@ -142,11 +154,15 @@ module nne_repair_tb;
     $display("[%0.3f ns] %s", $realtime, msg);
   endtask
 
-  // cycle n lies between edges n and n+1
+  // cycle n lies between edges n and n+1, and once checks begin it has one
+  // output check
   realtime core_edge = 0.0;
   realtime hclk_edge = 0.0;
+  longint  checked = -1;
 
   always @(posedge core_clk) begin
+    if (check_on && checked >= 0 && checked != cycle)
+      fail($sformatf("internal: the outputs of cycle %s were not checked", rel(cycle)));
     cycle++;
     core_edge = $realtime;
   end
@@ -184,9 +200,57 @@ module nne_repair_tb;
   longint      run_to = -1;
   bit          queued [$];
   bit          chain_on = 0;
-  logic [27:0] out_value = 0;
+  bit          varied = 0;
   bit          out_known = 1;
   longint      last_drive = -1;
+
+  // loaded set and datapath model
+  // a core reset clears the banks, tables and SHIFT, so model_on falls with it
+  // and the soft output of a word taken after the reset is 0
+  int hidden = 0;
+  int w1 [5][9];
+  int b1 [5];
+  int w2 [4][5];
+  int b2 [4];
+  int w3 [4];
+  int b3 = 0;
+  int table1 [64];
+  int table2 [64];
+  bit model_on = 0;
+
+  function automatic int saturate(input int value, input int bits);
+    int limit = 1 << (bits - 1);
+    if (value >= limit) return limit - 1;
+    if (value < -limit) return -limit;
+    return value;
+  endfunction
+
+  function automatic logic [27:0] model_soft(input logic [71:0] word);
+    logic [27:0] result;
+    int x [9];
+    int a1 [5];
+    int a2 [4];
+    int sum;
+
+    result = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 9; i++) x[i] = int'($signed(word[6 * (s + i) +: 6]));
+      for (int j = 0; j < hidden; j++) begin
+        sum = b1[j];
+        for (int i = 0; i < 9; i++) sum += w1[j][i] * x[i];
+        a1[j] = table1[saturate(sum >>> SHIFT1, 6) + 32];
+      end
+      for (int k = 0; k < 4; k++) begin
+        sum = b2[k];
+        for (int j = 0; j < hidden; j++) sum += w2[k][j] * a1[j];
+        a2[k] = table2[saturate(sum >>> SHIFT2, 6) + 32];
+      end
+      sum = b3;
+      for (int k = 0; k < 4; k++) sum += w3[k] * a2[k];
+      result[7 * s +: 7] = 7'(saturate(sum >>> SHIFT3, 7));
+    end
+    return result;
+  endfunction
 
   // core reset edges
   // a rise in cycle c leaves edges up to c+2 in reset through the synchronizer;
@@ -197,6 +261,7 @@ module nne_repair_tb;
   longint saved_to = NEVER;
   longint first_soft = -1;
   longint first_link = -1;
+  longint held_checks = 0;
 
   always @(negedge core_rst_n) begin
     saved_from = reset_from;
@@ -205,7 +270,8 @@ module nne_repair_tb;
     reset_to = NEVER;
     first_soft = -1;
     first_link = -1;
-    out_value = 0;
+    held_checks = 0;
+    model_on = 0;
     out_known = 1;
   end
 
@@ -234,18 +300,24 @@ module nne_repair_tb;
   task automatic drive_inputs();
     word_t w;
     link_t l;
+    logic [71:0] samples;
     bit valid;
 
     last_drive = cycle;
     valid = continuous || (cycle >= run_from && cycle <= run_to);
+    if (varied) valid = $urandom_range(3) != 0;
     if (queued.size() > 0) valid = queued.pop_front();
+    // no sample is 0, so every first-layer product of a loaded set is nonzero
+    samples = {8'($urandom()), $urandom(), $urandom()};
+    for (int i = 0; i < 12; i++)
+      while (samples[6 * i +: 6] == 0) samples[6 * i +: 6] = 6'($urandom());
+    sample_in = samples;
+    sample_valid = valid;
     w.cycle = cycle;
     w.valid = valid;
-    w.out = out_value;
+    w.out = model_on ? model_soft(sample_in) : '0;
     w.known = out_known;
     words[cycle % 64] = w;
-    sample_valid = valid;
-    sample_in = {32'(cycle), 8'($urandom()), $urandom()};
 
     // reserved kind 2, forwarded and never loaded
     l.cycle = cycle;
@@ -257,12 +329,13 @@ module nne_repair_tb;
   endtask
 
   // output checks at the falling edge
-  bit check_on = 0;
+  int set_checks = 0;
 
   always @(negedge core_clk) begin
     if (check_on) begin
       check_soft();
       check_chain();
+      checked = cycle;
     end
   end
 
@@ -270,6 +343,7 @@ module nne_repair_tb;
     word_t w;
     if (cycle >= reset_from && soft_valid && first_soft < 0) first_soft = cycle;
     if (cycle >= reset_from && cycle <= reset_to + LATENCY - 1) begin
+      held_checks++;
       if (soft_valid || soft_out != 0)
         fail($sformatf("soft_valid=%0b soft_out=%07h in cycle %s, inside the reset (edges %s to %s) or the 12 cycles after it",
                        soft_valid, soft_out, rel(cycle), rel(reset_from), rel(reset_to)));
@@ -283,9 +357,12 @@ module nne_repair_tb;
     if (soft_valid != w.valid)
       fail($sformatf("soft_valid=%0b in cycle %s, expected %0b from the word of cycle %s",
                      soft_valid, rel(cycle), w.valid, rel(w.cycle)));
-    else if (soft_valid && w.known && soft_out != w.out)
-      fail($sformatf("soft_out=%07h in cycle %s, expected %07h for the word of cycle %s",
-                     soft_out, rel(cycle), w.out, rel(w.cycle)));
+    else if (soft_valid && w.known) begin
+      if (w.out != 0) set_checks++;
+      if (soft_out != w.out)
+        fail($sformatf("soft_out=%07h in cycle %s, expected %07h for the word of cycle %s",
+                       soft_out, rel(cycle), w.out, rel(w.cycle)));
+    end
   endtask
 
   // a follower forwards every message taken after the reset two cycles later
@@ -401,15 +478,64 @@ module nne_repair_tb;
     hclk_cycles(14);
     ahb_read(ID, id_value, "bring-up");
     if (id_value[31:4] != 28'h4E4E000) fail($sformatf("ID reads %08h", id_value));
+    hidden = int'(id_value[3:0]);
+    if (hidden < 3 || hidden > 5) fail($sformatf("ID gives HIDDEN1 %0d, outside 3 to 5", hidden));
   endtask
 
-  // a new b3 through the shadow bank and COMMAND.SWAP, so that words before a
-  // reset give an output unlike the zero of words after it
-  task automatic load_bias();
+  // nonzero draw from low to high
+  function automatic int pick(input int low, input int high);
+    int value;
+    do value = low + int'($urandom_range(high - low)); while (value == 0);
+    return value;
+  endfunction
+
+  task automatic load_parameter(input int index, input int value);
+    ahb_write(SHADOW + 12'(4 * index), 32'(14'(value)), $sformatf("shadow parameter %02h", index));
+  endtask
+
+  // a full set of nonzero parameters and tables, swapped in by COMMAND.SWAP,
+  // under a stream of mixed valid and idle words; a reset clears it all, so
+  // every case loads again
+  // w3, b3 and T2 are kept positive with b3 at least 1 << SHIFT3, so no soft
+  // output of the set is 0 and an output sum left from before a reset stays
+  // nonzero under the SHIFT3 of 0 that the reset leaves
+  task automatic load_set();
     logic [31:0] status;
     int polls;
+
     out_known = 0;
-    ahb_write(SHADOW + 12'(4 * B3_INDEX), 32'(B3_VALUE), "shadow b3");
+    varied = 1;
+
+    // draw
+    foreach (w1[j, i]) w1[j][i] = pick(-32, 31);
+    foreach (b1[j]) b1[j] = pick(-512, 511);
+    foreach (w2[k, j]) w2[k][j] = pick(-32, 31);
+    foreach (b2[k]) b2[k] = pick(-512, 511);
+    foreach (w3[k]) w3[k] = pick(1, 31);
+    b3 = pick(1 << SHIFT3, 255);
+    foreach (table1[m]) table1[m] = pick(-32, 31);
+    foreach (table2[m]) table2[m] = pick(1, 31);
+
+    // shadow bank
+    for (int j = 0; j < hidden; j++) begin
+      for (int i = 0; i < 9; i++) load_parameter(W1_BASE + 9 * j + i, w1[j][i]);
+      load_parameter(B1_BASE + j, b1[j]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < hidden; j++) load_parameter(W2_BASE + 5 * k + j, w2[k][j]);
+      load_parameter(B2_BASE + k, b2[k]);
+      load_parameter(W3_BASE + k, w3[k]);
+    end
+    load_parameter(B3_INDEX, b3);
+
+    // tables and shifts
+    for (int m = 0; m < 64; m++) begin
+      ahb_write(TABLE1 + 12'(4 * m), 32'(6'(table1[m])), "T1");
+      ahb_write(TABLE2 + 12'(4 * m), 32'(6'(table2[m])), "T2");
+    end
+    ahb_write(SHIFT, 32'({SHIFT3, 4'd0, SHIFT2, 4'd0, SHIFT1}), "SHIFT");
+
+    // swap
     ahb_write(COMMAND, CMD_SWAP, "COMMAND.SWAP");
     polls = 0;
     do begin
@@ -417,14 +543,20 @@ module nne_repair_tb;
       polls++;
     end while ((status & ST_SWAP_PENDING) != 0 && polls < 50);
     if ((status & ST_SWAP_PENDING) != 0) fail("swap still pending after 50 STATUS reads");
+
     @(posedge core_clk);
-    out_value = BIASED_OUT;
+    model_on = 1;
     out_known = 1;
-    core_cycles(LATENCY + 8);
+    set_checks = 0;
+    core_cycles(LATENCY + 16);
+    if (set_checks == 0) fail("no soft output of the loaded set was checked");
   endtask
 
   // first outputs after a release
   task automatic expect_first(input longint soft_cycle, input longint link_cycle, input string what);
+    if (held_checks != reset_to + LATENCY - reset_from)
+      fail($sformatf("%s: soft output checked for zero in %0d cycles, expected %0d (edges %s to %s)",
+                     what, held_checks, reset_to + LATENCY - reset_from, rel(reset_from), rel(reset_to)));
     if (first_soft != soft_cycle)
       fail($sformatf("%s: first soft_valid after the reset in cycle %s, expected %s",
                      what, first_soft < 0 ? "none" : rel(first_soft), rel(soft_cycle)));
@@ -441,8 +573,11 @@ module nne_repair_tb;
   endtask
 
   // first word after a reset
+  // offset 0.46 keeps core_rst_n off the falling edge of core_clk, 0.470 ns
+  // in: Verilator can lose that edge for the output checks when a bench
+  // process wakes on it
   task automatic test_reset_first();
-    realtime offsets [5] = '{0.03, 0.2, 0.47, 0.7, 0.9};
+    realtime offsets [5] = '{0.03, 0.2, 0.46, 0.7, 0.9};
     string what;
 
     continuous = 1;
@@ -457,11 +592,12 @@ module nne_repair_tb;
       foreach (offsets[k]) begin
         what = $sformatf("test_mode %0d, core_rst_n low for three cycles, rising %0.2f ns into cycle q-1",
                          mode, offsets[k]);
-        load_bias();
+        load_set();
         @(posedge core_clk);
         #(offsets[k]);
         mark = cycle + 4;
         core_rst_n = 0;
+        varied = 0;
         repeat (3) @(posedge core_clk);
         #(offsets[k]);
         core_rst_n = 1;
@@ -478,11 +614,17 @@ module nne_repair_tb;
   endtask
 
   // short reset pulses
+  // a pulse that rises in cycle r holds the edges up to r+2, so the word and
+  // message of cycle r+2 are the first taken; with test_mode 1 the last edge
+  // held is r, and those of cycle r are the first
   task automatic test_reset_short();
-    realtime falls [6] = '{0.02, 0.35, 0.5, 0.69, 0.12, 0.88};
-    realtime widths [6] = '{0.03, 0.08, 0.15, 0.23, 0.23, 0.03};
-    realtime mode_falls [4] = '{0.6, 0.9, 0.3, 0.85};
-    realtime mode_rises [4] = '{0.1, 0.03, 0.5, 0.85};
+    realtime falls [8] = '{0.02, 0.35, 0.5, 0.69, 0.12, 0.88, 0.8, 0.9};
+    realtime widths [8] = '{0.03, 0.08, 0.15, 0.23, 0.23, 0.03, 0.23, 0.08};
+    realtime mode_falls [7] = '{0.6, 0.9, 0.3, 0.85, 0.45, 0.9, 0.2};
+    realtime mode_rises [7] = '{0.1, 0.03, 0.5, 0.85, 0.3, 0.05, 0.8};
+    int mode_edges [7] = '{1, 1, 1, 1, 2, 2, 2};
+    longint rise;
+    string rise_name;
     string what;
 
     continuous = 1;
@@ -491,36 +633,42 @@ module nne_repair_tb;
     recover();
     mark_name = "e";
 
-    // a pulse between edges e-1 and e holds edges e and e+1
+    // falling in cycle e-1, rising in cycle e-1 or e
     foreach (falls[k]) begin
       what = $sformatf("core_rst_n low for %0.0f ps from %0.2f ns into cycle e-1", widths[k] * 1000.0, falls[k]);
-      load_bias();
+      load_set();
       @(posedge core_clk);
       #(falls[k]);
       mark = cycle + 1;
       core_rst_n = 0;
+      varied = 0;
       #(widths[k]);
       core_rst_n = 1;
+      rise = cycle;
       recover();
-      expect_first(mark + 13, mark + 3, what);
+      expect_first(rise + 14, rise + 4, what);
     end
 
-    // with test_mode 1, low at edge e alone
+    // with test_mode 1, low at edge e alone or at edges e and e+1
     test_mode = 1;
     core_cycles(4);
     foreach (mode_falls[k]) begin
-      what = $sformatf("test_mode 1, core_rst_n falling %0.2f ns into cycle e-1 and rising %0.2f ns into cycle e",
-                       mode_falls[k], mode_rises[k]);
-      load_bias();
+      rise_name = "e";
+      if (mode_edges[k] == 2) rise_name = "e+1";
+      what = $sformatf("test_mode 1, core_rst_n falling %0.2f ns into cycle e-1 and rising %0.2f ns into cycle %s",
+                       mode_falls[k], mode_rises[k], rise_name);
+      load_set();
       @(posedge core_clk);
       #(mode_falls[k]);
       mark = cycle + 1;
       core_rst_n = 0;
-      @(posedge core_clk);
+      varied = 0;
+      repeat (mode_edges[k]) @(posedge core_clk);
       #(mode_rises[k]);
       core_rst_n = 1;
+      rise = cycle;
       recover();
-      expect_first(mark + 12, mark + 2, what);
+      expect_first(rise + 12, rise + 2, what);
     end
     test_mode = 0;
   endtask
