@@ -760,7 +760,36 @@ foreach net [$block getNets] {
     }
 }
 
+# A net's tree can cover the last stack of a pin that failed in an earlier
+# session while its own net waits (release 1.3's g1134 top: the input tree of
+# clkbuf_4_6__f_engine_clk ran over every stack of its output pin Y). Such a
+# tree is passed over for the next backbone.
+proc leaves_stacks {tree name} {
+    global index block earlier_pins laid_nets
+    set saved $index
+    lassign $tree spine teeth
+    set all [list $spine]
+    foreach tooth $teeth {
+        lappend all {*}[lindex $tooth 1]
+    }
+    steps_add $all $name
+    set ok 1
+    foreach pin $earlier_pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set other [[$iterm getNet] getName]
+        if {$other eq $name || $other in $laid_nets} continue
+        if {![llength [pin_stacks iterm $iterm $other]]} {
+            set ok 0
+            break
+        }
+    }
+    set index $saved
+    return $ok
+}
+
 set laid 0
+set laid_nets {}
 set failed {}
 set corner_failures {}
 set unstacked {}
@@ -817,6 +846,9 @@ foreach net $order {
             set tried 0
             foreach track [tracks_near $layer $middle [expr {int(40 * $dbu)}]] {
                 set tree [$combine $stacks $name $track]
+                if {[llength $tree] && [llength $earlier_pins] && ![leaves_stacks $tree $name]} {
+                    set tree {}
+                }
                 if {[llength $tree]} {
                     if {![llength $best] || [tree_length $tree] < [tree_length $best]} {
                         set best $tree
@@ -870,6 +902,7 @@ foreach net $order {
         }
     }
     incr laid
+    lappend laid_nets $name
     lappend report [format "%s: %d pins, %.1f um" $name [llength $teeth] [expr {[tree_length $best] / double($dbu)}]]
 }
 
