@@ -762,24 +762,45 @@ foreach net [$block getNets] {
 
 # A net's tree can cover the last stack of a pin that failed in an earlier
 # session while its own net waits (release 1.3's g1134 top: the input tree of
-# clkbuf_4_6__f_engine_clk ran over every stack of its output pin Y). Such a
-# tree is passed over for the next backbone.
-proc leaves_stacks {tree name} {
-    global index block earlier_pins laid_nets
-    set saved $index
-    lassign $tree spine teeth
-    set all [list $spine]
-    foreach tooth $teeth {
-        lappend all {*}[lindex $tooth 1]
-    }
-    steps_add $all $name
-    set ok 1
+# clkbuf_4_6__f_engine_clk ran over every stack of its output pin Y). Each such
+# pin's free stacks are taken once per net, and a tree is held against them
+# alone, in an index that holds only the tree.
+proc guarded_stacks {name} {
+    global block earlier_pins laid_nets
+    set guards {}
     foreach pin $earlier_pins {
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set other [[$iterm getNet] getName]
         if {$other eq $name || $other in $laid_nets} continue
-        if {![llength [pin_stacks iterm $iterm $other]]} {
+        set choices [pin_stacks iterm $iterm $other]
+        if {[llength $choices]} {
+            lappend guards $other $choices
+        }
+    }
+    return $guards
+}
+
+proc leaves_stacks {tree name guards} {
+    global index
+    lassign $tree spine teeth
+    set all [list $spine]
+    foreach tooth $teeth {
+        lappend all {*}[lindex $tooth 1]
+    }
+    set saved $index
+    set index {}
+    steps_add $all $name
+    set ok 1
+    foreach {other choices} $guards {
+        set left 0
+        foreach choice $choices {
+            if {[steps_free [lindex $choice 0] $other]} {
+                set left 1
+                break
+            }
+        }
+        if {!$left} {
             set ok 0
             break
         }
@@ -838,25 +859,31 @@ foreach net $order {
     }
     # Backbones are tried outwards from the pins' median on both layers, and
     # the shorter tree is kept. Where none is free at twice the spacing, the
-    # net is tried once more at the layer's own spacing.
+    # net is tried once more at the layer's own spacing. After a session with
+    # failed pins, trees that leave such a pin a stack are tried first, and the
+    # others only where there is none.
     set best {}
-    foreach relaxed {0 1} {
-        foreach {layer middle combine} [list $upper [median $run_values] comb_on_upper \
-                $lower [median $fixed_values] comb_on_lower] {
-            set tried 0
-            foreach track [tracks_near $layer $middle [expr {int(40 * $dbu)}]] {
-                set tree [$combine $stacks $name $track]
-                if {[llength $tree] && [llength $earlier_pins] && ![leaves_stacks $tree $name]} {
-                    set tree {}
-                }
-                if {[llength $tree]} {
-                    if {![llength $best] || [tree_length $tree] < [tree_length $best]} {
-                        set best $tree
+    set guards [expr {[llength $earlier_pins] ? [guarded_stacks $name] : {}}]
+    foreach guarded [expr {[llength $guards] ? {1 0} : {0}}] {
+        foreach relaxed {0 1} {
+            foreach {layer middle combine} [list $upper [median $run_values] comb_on_upper \
+                    $lower [median $fixed_values] comb_on_lower] {
+                set tried 0
+                foreach track [tracks_near $layer $middle [expr {int(40 * $dbu)}]] {
+                    set tree [$combine $stacks $name $track]
+                    if {[llength $tree] && $guarded && ![leaves_stacks $tree $name $guards]} {
+                        set tree {}
                     }
-                    break
+                    if {[llength $tree]} {
+                        if {![llength $best] || [tree_length $tree] < [tree_length $best]} {
+                            set best $tree
+                        }
+                        break
+                    }
+                    if {[incr tried] >= 400} break
                 }
-                if {[incr tried] >= 400} break
             }
+            if {[llength $best]} break
         }
         if {[llength $best]} break
     }
