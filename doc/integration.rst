@@ -11,12 +11,12 @@ beyond those.
 The cluster comes in two speed grades, ``g1063`` (941 ps) and ``g1134`` (881 ps),
 with the same function, pins, outline and power grid. The sections below describe
 g1063, and `Speed grade g1134`_ gives what differs for the other grade. Figures
-marked as from the current build are those of release 1.2, whose two grades were
-built from one clean clone of commit f8eb5c6, g1063 as run M19 and g1134 as run
-G10. They are taken from the reports of the two packages' hand-off checks
-(`Rebuilding the views`_), ``runs/reports/rel12/m19_handoff_check.txt`` and
-``runs/reports/rel12/g10_handoff_check.txt``, and from the packages' manifests
-(``runs/reports/rel12/m19_manifest.txt`` and ``g10_manifest.txt``). Both checks
+marked as from the current build are those of release 1.3, whose two grades were
+built from one clean clone of commit a01c52f, g1063 as run M22 and g1134 as run
+G12. They are taken from the reports of the two packages' hand-off checks
+(`Rebuilding the views`_), ``runs/reports/rel13/m22_handoff_check.txt`` and
+``runs/reports/rel13/g12_handoff_check.txt``, and from the packages' manifests
+(``runs/reports/rel13/m22_manifest.txt`` and ``g12_manifest.txt``). Both checks
 passed. The clock trunks of both levels are laid by script (Crinoid-NNE plan,
 Clocking). The figures change with every rebuild of the clock trees and are
 refreshed from these reports.
@@ -212,32 +212,32 @@ carry no derate.
      - hold (ps)
      - clock to output (ps)
    * - ``sample_in``, ``sample_valid``
-     - -69.6
-     - 136.5
+     - -66.5
+     - 128.2
      -
    * - ``soft_out``, ``soft_valid``
      -
      -
-     - 408.6 to 467.4
+     - 418.8 to 474.5
    * - ``wchain_in_data``, ``wchain_in_valid``
-     - -83.9
-     - 130.1
+     - -72.5
+     - 132.9
      -
    * - ``wchain_out_data``, ``wchain_out_valid``
      -
      -
-     - 346.5 to 380.3
+     - 357.8 to 416.4
    * - AHB-Lite inputs
-     - 129.7
-     - 6.3
+     - 146.5
+     - 9.3
      -
    * - AHB-Lite outputs
      -
      -
-     - 174.4 to 211.1
+     - 175.1 to 206.5
 
-The SS view also gives ``scan_en`` a setup arc of 2,472.7 ps and ``core_rst_n`` one
-of 354.5 ps. In functional use ``scan_en`` and ``test_mode`` are held at 0 by case
+The SS view also gives ``scan_en`` a setup arc of 2,221.3 ps and ``core_rst_n`` one
+of 410.3 ps. In functional use ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis, so their arcs apply in the shift modes only, at 10 ns. ``core_rst_n`` is
 timed as an asynchronous input with the maximum delay above.
 
@@ -273,45 +273,44 @@ text by more than 0.01 ps.
      - netlist max (ps)
    * - SS
      - ``core_clk``
-     - 214.9 / 234.3
-     - 251.3 / 274.2
-     - 214.9 / 234.3
-     - 251.3 / 274.2
+     - 210.6 / 230.1
+     - 251.6 / 274.8
+     - 210.6 / 230.1
+     - 251.6 / 274.8
    * - SS
      - ``hclk``
-     - 61.2 / 67.1
-     - 68.6 / 74.1
-     - 61.2 / 67.1
-     - 68.6 / 74.1
+     - 61.4 / 67.4
+     - 69.0 / 74.4
+     - 61.4 / 67.4
+     - 69.0 / 74.4
    * - TT
      - ``core_clk``
-     - 160.8 / 169.9
-     - 194.0 / 204.8
-     - 160.8 / 169.9
-     - 194.0 / 204.8
+     - 157.3 / 166.3
+     - 194.9 / 205.6
+     - 157.3 / 166.3
+     - 194.9 / 205.6
    * - TT
      - ``hclk``
-     - 46.0 / 48.2
-     - 51.4 / 53.6
-     - 46.0 / 48.2
-     - 51.4 / 53.6
+     - 46.2 / 48.5
+     - 51.7 / 53.9
+     - 46.2 / 48.5
+     - 51.7 / 53.9
    * - FF
      - ``core_clk``
-     - 129.7 / 134.1
-     - 160.9 / 166.7
-     - 129.7 / 134.1
-     - 160.9 / 166.7
+     - 126.8 / 130.9
+     - 161.9 / 167.6
+     - 126.8 / 130.9
+     - 161.9 / 167.6
    * - FF
      - ``hclk``
-     - 37.4 / 38.3
-     - 41.9 / 42.9
-     - 37.5 / 38.3
-     - 41.9 / 42.9
+     - 37.7 / 38.5
+     - 42.2 / 43.2
+     - 37.7 / 38.5
+     - 42.2 / 43.2
 
-Release 1.2 moved the clock trees of both grades, because their leaf wires were
-laid again clear of other pins' access. Against release 1.1 (run M13), every
-``core_clk`` figure above moved by less than 5 ps and every ``hclk`` figure by less
-than 0.5 ps. A lane's clock tree is therefore balanced from the views of the
+Release 1.3 moved the top's clock trees of both grades, because its RTL changed.
+Against release 1.2 (run M19), every ``core_clk`` figure above moved by less than
+5 ps and every ``hclk`` figure by less than 0.5 ps. A lane's clock tree is therefore balanced from the views of the
 release that its timing reads.
 
 Resets
@@ -376,23 +375,23 @@ uncertainty.
      - setup slack (ps)
      - hold slack (ps)
    * - SS
-     - 346.5 to 380.3
-     - -83.9
-     - 130.1
-     - 616.7
-     - 208.4
+     - 357.8 to 416.4
+     - -72.5
+     - 132.9
+     - 569.0
+     - 216.9
    * - TT
-     - 254.1 to 275.2
-     - -71.0
-     - 104.5
-     - 708.8
-     - 141.5
+     - 262.1 to 301.4
+     - -64.5
+     - 106.5
+     - 676.1
+     - 147.6
    * - FF
-     - 201.3 to 216.6
-     - -62.3
-     - 91.5
-     - 758.7
-     - 101.9
+     - 206.8 to 236.0
+     - -57.1
+     - 93.2
+     - 734.1
+     - 105.6
 
 The first cluster of a lane is the leader (``CTRL.LEADER`` = 1). It ignores
 ``wchain_in``, whose pins the lane ties to 0, and its engine drives the chain. The
@@ -509,17 +508,17 @@ rails.
 The static IR-drop limit of 2.5% of the supply is split as 1.0% inside a slice,
 from its M6 pins to its rails, and 1.5% at the top, from the M9 straps to the
 slices' pins and the top's rails (Crinoid-NNE plan, Power grid). The shares are
-counted against the SS supply of 0.63 V. In run M19, sign-off measured the largest
+counted against the SS supply of 0.63 V. In run M22, sign-off measured the largest
 drop on ``VDD``, 3.91 mV in the slice (0.62%) and 6.74 mV at the top (1.07%), as
 in run M10. Sign-off states the same drops against the typical 0.70 V, as 0.56%
 and 0.96%. The two drops add, and their sum is 1.69% on ``VDD`` and 1.55% on
-``VSS`` (``make level-report``, run M19). The two shares take the whole 2.5% from
+``VSS`` (``make level-report``, run M22). The two shares take the whole 2.5% from
 the cluster's M9 straps to any cell, however, so no share of the limit is left to
 the lane. The lane's own drop above M9 comes on top and must be budgeted by the
 chip.
 
 With the testbench's workload at the typical corner, the top's sign-off of run
-M19 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
+M22 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
 SRAMs are counted at the specification's 2 or 3 mW each, so the power and the
 IR-drop figures are estimates.
 
@@ -558,15 +557,15 @@ The grade ``g1134`` is the cluster for 113.4375 GBd lanes. ``core_clk`` runs at
 is as in g1063: the pins and their layers, the outline, the power grid and its
 pins, ``hclk`` at 2.5 ns, scan shift at 10 ns, the port budgets in nanoseconds,
 the transition limits and the 12-cycle latency. Figures in this section come from
-run G10, the build of the grade in the same clean clone as run M19. Its package
+run G12, the build of the grade in the same clean clone as run M22. Its package
 check found the LEF views of both levels to match g1063's in size, pins and
 obstruction layers. Both levels of the grade pass sign-off in that run
-(``runs/reports/rel12/g10_make_signoff.txt``).
+(``runs/reports/rel13/g12_make_signoff.txt``).
 
 A lane uses one grade for all its clusters. Its timing must read the package of
 that grade, and its clock tree is balanced from that grade's views, because each
 grade builds its own trees. The insertion delays of g1134, without derate, rise
-and fall, and their difference from g1063's (g1134 less g1063, runs G10 and M19)
+and fall, and their difference from g1063's (g1134 less g1063, runs G12 and M22)
 are below. The check takes each difference before rounding, so it may differ by
 0.1 ps from the difference of the rounded figures.
 
@@ -583,49 +582,49 @@ are below. The check takes each difference before rounding, so it may differ by
    * - ``nne_cluster``
      - SS
      - ``core_clk``
-     - 209.6 / 229.2
-     - 250.9 / 275.2
-     - -5.2 / -5.1
-     - -0.4 / +1.0
+     - 210.3 / 229.8
+     - 250.4 / 273.0
+     - -0.3 / -0.3
+     - -1.1 / -1.8
    * - ``nne_cluster``
      - SS
      - ``hclk``
-     - 60.8 / 66.8
-     - 68.7 / 74.2
-     - -0.4 / -0.4
-     - +0.1 / +0.1
+     - 61.5 / 67.4
+     - 68.4 / 73.8
+     - +0.1 / +0.0
+     - -0.6 / -0.6
    * - ``nne_cluster``
      - TT
      - ``core_clk``
-     - 156.2 / 165.2
-     - 194.0 / 204.4
-     - -4.6 / -4.7
-     - -0.0 / -0.4
+     - 156.2 / 165.4
+     - 193.7 / 204.1
+     - -1.1 / -0.9
+     - -1.1 / -1.5
    * - ``nne_cluster``
      - TT
      - ``hclk``
-     - 45.7 / 47.9
-     - 51.5 / 53.7
-     - -0.3 / -0.3
-     - +0.1 / +0.1
+     - 46.2 / 48.4
+     - 51.0 / 53.2
+     - -0.1 / -0.1
+     - -0.7 / -0.7
    * - ``nne_cluster``
      - FF
      - ``core_clk``
-     - 125.7 / 129.8
-     - 161.3 / 166.8
-     - -4.1 / -4.3
-     - +0.3 / +0.1
+     - 125.8 / 130.0
+     - 161.2 / 166.6
+     - -0.9 / -0.9
+     - -0.7 / -1.0
    * - ``nne_cluster``
      - FF
      - ``hclk``
-     - 37.3 / 38.1
-     - 42.1 / 43.1
-     - -0.2 / -0.2
-     - +0.2 / +0.2
+     - 37.6 / 38.4
+     - 41.5 / 42.5
+     - -0.1 / -0.1
+     - -0.8 / -0.8
 
 The largest setup and hold values and the clock-to-output range at 4 fF in the SS
 view of g1134 are below, without derate. The same view gives ``scan_en`` a setup
-arc of 2,453.5 ps and ``core_rst_n`` one of 353.3 ps.
+arc of 2,198.2 ps and ``core_rst_n`` one of 328.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -635,29 +634,29 @@ arc of 2,453.5 ps and ``core_rst_n`` one of 353.3 ps.
      - hold (ps)
      - clock to output (ps)
    * - ``sample_in``, ``sample_valid``
-     - -64.7
-     - 152.8
+     - -70.4
+     - 139.2
      -
    * - ``soft_out``, ``soft_valid``
      -
      -
-     - 416.7 to 470.9
+     - 406.0 to 460.9
    * - ``wchain_in_data``, ``wchain_in_valid``
-     - -76.9
-     - 121.3
+     - -69.0
+     - 127.8
      -
    * - ``wchain_out_data``, ``wchain_out_valid``
      -
      -
-     - 344.4 to 372.4
+     - 357.2 to 393.3
    * - AHB-Lite inputs
-     - 128.5
-     - 5.3
+     - 142.9
+     - -1.7
      -
    * - AHB-Lite outputs
      -
      -
-     - 174.5 to 210.7
+     - 174.6 to 207.8
 
 The weight chain between two g1134 clusters, with the same clock arrival at both
 clock pins, no wire and no derate, leaves the slacks below at 881 ps with 28 ps of
@@ -673,27 +672,27 @@ setup and 8 ps of hold uncertainty.
      - setup slack (ps)
      - hold slack (ps)
    * - SS
-     - 344.4 to 372.4
-     - -76.9
-     - 121.3
-     - 557.4
-     - 215.1
+     - 357.2 to 393.3
+     - -69.0
+     - 127.8
+     - 528.7
+     - 221.4
    * - TT
-     - 252.6 to 270.4
-     - -67.7
-     - 99.7
-     - 650.3
-     - 144.8
+     - 261.4 to 286.0
+     - -61.8
+     - 102.1
+     - 628.8
+     - 151.4
    * - FF
-     - 200.0 to 213.5
-     - -60.2
-     - 88.6
-     - 699.8
-     - 103.4
+     - 206.0 to 225.1
+     - -55.0
+     - 90.0
+     - 682.9
+     - 108.0
 
-In the sign-off power run of G10 at 881 ps the cluster draws 115.7 mW and each
-slice 25.9 mW, against 110.0 mW and 24.6 mW for g1063 in run M19. The static IR
-drop of G10 sums to 1.75% on ``VDD`` and 1.60% on ``VSS``
+In the sign-off power run of G12 at 881 ps the cluster draws 115.7 mW and each
+slice 25.9 mW, against 110.0 mW and 24.6 mW for g1063 in run M22. The static IR
+drop of G12 sums to 1.75% on ``VDD`` and 1.60% on ``VSS``
 (``make level-report``), inside the 2.5% and inside each level's share. Both
 figures are estimates, for the reasons given in `Power`_.
 
