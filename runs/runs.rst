@@ -456,6 +456,61 @@ tree and routing exist, so those columns read "not run".
      - 0 (routing; DRC with seeds 2 to 15: 80 of 88 slice and 321 of 384 top windows)
      - slice 25,962 synthesized and 31,267 placed cells; top 10,750 and 13,991
      - `Release 1.2`_
+   * - M20
+     - 0ead2f3
+     - both
+     - g1063, first form of the RTL repairs: build and package check passed (1,056 s); stopped in sign-off when the repair bench found pre-reset soft outputs after a short reset
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - `Release 1.3`_
+   * - M21
+     - bae15a8
+     - both
+     - g1063 with the soft output hold: slice SIGNOFF PASS; top SIGNOFF FAIL on the record check alone (excepted endpoints 3000, recorded 2948), every other check passed; stopped when the trunk stage changed
+     - top +73.2
+     - 0
+     - top +8.6
+     - 0
+     - 0 (routing, top)
+     - top 10,719 synthesized cells
+     - `Release 1.3`_
+   * - G11
+     - bae15a8
+     - both
+     - g1134; the slice was built at THREADS=4 (as for commit 0ead2f3, same inputs): the top's trunk stage stopped in its fourth session, ``clknet_4_6__leaf_engine_clk`` with no stack at ``clkbuf_4_6__f_engine_clk/Y``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - `Release 1.3`_
+   * - M22
+     - a01c52f
+     - both
+     - g1063, release 1.3: clean clone, ``make signoff`` 12 of 13 steps passed, the top's sign-off failing on record alone; ``--record`` of the top SIGNOFF PASS; ``--release`` SIGNOFF PASS, 30 passed
+     - +15.7 (slice), +73.2 (top)
+     - 0
+     - +5.5 (slice), +8.6 (top, FF)
+     - 0
+     - 0 (routing; DRC default draw)
+     - slice 25,962 synthesized and 31,312 placed cells; top 10,719 and 14,148
+     - `Release 1.3`_
+   * - G12
+     - a01c52f
+     - both
+     - g1134, release 1.3 beside M22: as M22; the top's trunk stage took four sessions
+     - +30.0 (slice), +47.3 (top)
+     - 0
+     - +7.1 (slice), +2.3 (top, FF)
+     - 0
+     - 0 (routing; DRC default draw)
+     - slice 25,962 synthesized and 31,267 placed cells; top 10,719 and 14,122
+     - `Release 1.3`_
 
 .. _Sizing: 2026-12-20-sizing.rst
 .. _Grade g1134: 2026-12-21-grade-g1134.rst
@@ -469,6 +524,7 @@ tree and routing exist, so those columns read "not run".
 .. _make signoff M6: 2026-12-21-make-signoff-m6.rst
 .. _Release 1.0: 2026-12-21-release-1.0.rst
 .. _Release 1.2: 2026-12-22-release-1.2.rst
+.. _Release 1.3: 2026-12-23-release-1.3.rst
 
 Report excerpts and layout pictures of run M10 (Release 1.0, the same pictures as
 M9 and M13) are in ``runs/reports/`` and ``runs/img/`` (placement, clock tree and

@@ -13,72 +13,64 @@ and `g1134` (881 ps, for 113.4375 GBd lanes, `make signoff GRADE=g1134`), with t
 same function, latency, pins, outline and limits; only the period of `core_clk`
 differs.
 
-![nne_cluster of grade g1063 after routing, runs M18 and M19](runs/img/rel12/m18_nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, run M22](runs/img/rel13/m22_nne_cluster_route.png)
 
-The picture is the routed top of g1063 (runs M18 and M19, release 1.2): the four slices in the quadrants (R0, MX,
+The picture is the routed top of g1063 (run M22, release 1.3): the four slices in the quadrants (R0, MX,
 MY, R180), the spine with `u_batch` (north) and `u_weights` (south), and the
 channel between the north and south slices with the sample pins at its west mouth
-and the soft outputs at its east mouth. The routed top of g1134 (runs G9 and G10), which
+and the soft outputs at its east mouth. The routed top of g1134 (run G12), which
 has the same floorplan, is in [Status](#status).
 
 ## Status
 
-**Release 1.2 is commit f8eb5c6**: runs M19 (g1063) and G10 (g1134), recorded in
-`runs/2026-12-22-release-1.2.rst`. Both grades are signed off at both levels. A
-clean clone of that commit, with `build/` empty, gave SIGNOFF PASS for all four
-configurations in `make signoff` (the locked limits compared) and again with
-`signoff run --release`. The commits after it change only documents and records.
+**Release 1.3 is commit 5f5a10a**: runs M22 (g1063) and G12 (g1134), recorded in
+`runs/2026-12-23-release-1.3.rst`. It repairs five faults of release 1.2's RTL
+(below), at the top level only, and lays both grades out again. The figures here
+are from those runs unless a row names another. Both runs were built from one
+clean clone of commit a01c52f, with `build/` empty; commit 5f5a10a adds only the
+records, among them the `--record` rows of both tops, and the `--release` runs
+were made at 5f5a10a on that build.
 
-| configuration | `make signoff` | `--release` | `--record` |
+| configuration | `make signoff` (commit a01c52f) | `--record` | `--release` |
 |---|---|---|---|
-| `nne_slice` (g1063) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, rows in `runs/signoff.csv` |
-| `nne_cluster` (g1063) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, rows in `runs/signoff.csv` |
-| `nne_slice_g1134` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, rows in `runs/signoff.csv` |
-| `nne_cluster_g1134` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, rows in `runs/signoff.csv` |
+| `nne_slice` (g1063) | SIGNOFF PASS, 29 passed | rows unchanged | SIGNOFF PASS, 29 passed (at a01c52f, whose slice rows are those of 5f5a10a) |
+| `nne_cluster` (g1063) | SIGNOFF FAIL on `record` alone: excepted endpoints 3000 against 2948 recorded in release 1.2; 29 passed | SIGNOFF PASS, rows in `runs/signoff.csv` | SIGNOFF PASS, 30 passed |
+| `nne_slice_g1134` | SIGNOFF PASS, 29 passed | rows unchanged | SIGNOFF PASS, 29 passed (at a01c52f, as above) |
+| `nne_cluster_g1134` | SIGNOFF FAIL on `record` alone, as for g1063; 29 passed | SIGNOFF PASS, rows in `runs/signoff.csv` | SIGNOFF PASS, 30 passed |
 
-- Every other step of `make signoff` passed for both grades (13 of 13 steps):
-  the build with its package check and fault test, flat timing, the level report,
-  both trunk reports with the corner count, scan shift of every chain and the
-  four-state run (`runs/reports/rel12/m19_make_signoff.txt`,
-  `g10_make_signoff.txt`).
-- g1063 is not byte for byte release 1.1's (run M13): its leaf wires were laid
-  again off other pins' access, which moved the slice's ECO wires, the slice's
-  views and with them the top's placement and tree. It is therefore signed off
-  again. M19 repeats run M18 exactly: the same package check report line for
-  line, the same sign-off figures and the same routed pictures of the top.
-- DRC: the default draw passed at both levels of both grades. With seeds 2 to 15,
-  sign-off's DRC covered 80 of the slice's 88 windows and 321 of the top's 384 on
-  G10's layouts, and 80 of 88 and 322 of 384 on M19's, with no judged marker
-  (`runs/reports/rel12/*_drc_windows.txt`).
-- CI (`bash .ci/run`, the test command, with the stall run in the bench) passed
-  on commit f8eb5c6 when it landed.
+- Every other step of `make signoff` passed for both grades (12 of 13 steps, the
+  top's sign-off being the thirteenth): the build with its package check and fault
+  test, flat timing, the level report, both trunk reports, scan shift of every
+  chain and the four-state run (`runs/reports/rel13/m22_make_signoff.txt`,
+  `g12_make_signoff.txt`).
+- The slices are release 1.2's to the bit in effect: their RTL and flow inputs are
+  unchanged, and their sign-off figures and routed pictures equal M19's and G10's.
+- DRC: the default draw passed at both levels of both grades. Seeds 2 to 15 were
+  not drawn in this release; release 1.2's coverage (80 of 88 slice and 321 or 322
+  of 384 top windows) was on its own layouts and says nothing of the new tops.
+- CI (`bash .ci/run`, the test command) runs the repair bench and the flag check.
 
-What changed in the flow and the bench, and why:
+What changed in release 1.3, and why (`runs/2026-12-23-release-1.3.rst`):
 
-- The leaf route blocks M2 over every other pin's access area, and each stage
-  that lays leaf wires counts the pins of other nets whose access lies within
-  M2's margins of a leaf wire, and stops on any. `scripts/check_leaf_access.tcl`
-  stopped on release 1.1's g1134 leaf wires with 3,156 such pins at the top and
-  79 under the slice's two laid leaves, including the pins of all four markers.
-- The trunk stage keeps room for the other trunk pins of a cell whose pin found
-  no stack, moves such a cell along its row when its pin fails twice, and keeps
-  74 nm ahead of M4 and M5 line ends below the trunk layers (runs M14, G5, M15).
-- The route stage leaves out of a trunk net's wire any piece that lies along
-  another piece of the net on the same track, which the extractor otherwise left
-  apart from the net (runs G6, G7 and M16: partial parasitics).
-- The trunk stage keeps pieces of one trunk net at their layer's corner spacing
-  and stops on any pair left (run G8's M5 marker inside one trunk net).
-  `scripts/check_trunk_corners.tcl`, also run by `make slice-trunks` and
-  `make cluster-trunks`, found 3 such pairs on G8's trunk database.
-- The ECO runs the detailed router's whole-die check on its database and routes a
-  signal net that meets a clock wire again, with the marker's box as a keep-out
-  (run M17's M3 marker of `_00328_` at a FIXED leaf wire, which the router had
-  not marked). In runs M18 and M19 it found that marker on its first attempt and
-  none on its second.
-- The bench has a twelfth run, `+test=update_full +stall`, which stalls the
-  engine with AHB reads of the weight memory during both updates. It kills the
-  mutant that survived in g1134's draw (`u_mac.enable` stuck at 1), and the
-  mutant checks of both draws catch 30 of 30 and 20 of 20.
+- The slices take the core synchronizer's output and register it once at their
+  edge, so they leave reset one edge after the top, as their first stage follows
+  the top's. Before, they left it two edges later, and the first word after every
+  reset was lost. The top's soft output is held for the eleven cycles after reset
+  ends, because the stages without reset still carry values from before it.
+- `BATCH` is copied at every arm, and the copy drives the slices and the merge, so
+  a `BATCH` write while a batch is armed governs the next batch. Before, the batch
+  could run past its end, never complete, or lose its DONE bits.
+- `STATUS.ARMED` ignores the done bits for the two cycles in which they still
+  belong to the batch before an arm.
+- The AHB half's core-reset flag comes from a catch flop and two plain `hclk`
+  flops (`nne_reset_flag`), so no state machine flop takes the asynchronous clear
+  as data. The flag clears one `hclk` edge later than before.
+- The engine's six invariants run again as immediate assertions in every RTL
+  simulation.
+- The repair bench and the flag check, in CI and as `make repairs` and
+  `make ahb-flag`, fail on commit c7cdd61 and pass on the repaired RTL.
+- The trunk stage passes over a tree that would leave a pin that failed in an
+  earlier session with no stack (run G11's top).
 
 To rebuild, run `make signoff THREADS=8` and `make signoff GRADE=g1134 THREADS=8`
 in a clean clone. They may run side by side, but g1134's package check compares
@@ -87,14 +79,16 @@ g1063's build must reach its package first. Each builds both levels to GDS and
 its hand-off package with its check, and runs both sign-off runs and every own
 check. The `Use` table below lists the other targets.
 
-![nne_cluster of grade g1063 after routing, runs M18 and M19](runs/img/rel12/m18_nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, run M22](runs/img/rel13/m22_nne_cluster_route.png)
 
-![nne_cluster of grade g1134 after routing, runs G9 and G10](runs/img/rel12/g9_nne_cluster_route.png)
+![nne_cluster of grade g1134 after routing, run G12](runs/img/rel13/g12_nne_cluster_route.png)
 
 ## Targets and results
 
-Every figure below is from release 1.2's build (commit f8eb5c6, runs M19 and
-G10) unless the row names another run. Figures of paths through the SRAMs rest
+Every figure below names the run that made it. M22 and G12 are release 1.3's
+build (commit a01c52f). Their slices are release 1.2's (runs M19 and G10) with the
+same sign-off figures, so slice rows read M19 or G10 as before. Top rows that
+still name M19 or G10 were not read again from M22 or G12. Figures of paths through the SRAMs rest
 on their typical-only timing views and are estimates. Both grades are held to
 the same limits, the period of `core_clk` aside.
 
@@ -106,31 +100,31 @@ the same limits, the period of `core_clk` aside.
 | sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M19 |
 | slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps (`shift1_q` to `act1_q`) | slice sign-off, M19 |
 | slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps at FF, `sum1_q[11]` to the scan input of `window_q[0][350]` | slice sign-off and `make slice-stage-table`, M19 |
-| top setup, every mode and corner | +78.6 ps (M13: +75.8 ps) | top sign-off, M19 |
-| top hold, every mode and corner | +0.5 ps at FF in `func` and `shift`, `cap_done_q[3]` to the scan input of `u_engine.u_mac.value_q[31]` (M13: +3.8 ps); `sample_in` at FF +14.5 ps at the top alone | top sign-off and `make cluster-stage-table`, M19 |
-| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps, hold +1.8 ps (the top's path above; +5.5 ps inside a slice); no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M19 |
+| top setup, every mode and corner | +73.2 ps (M19: +78.6 ps) | top sign-off, M22 |
+| top hold, every mode and corner | +8.6 ps at FF in `func` and `shift`, `u_regs.index[7]` to the scan input of `u_regs.sel_reg[2]` (M19: +0.5 ps) | top sign-off, M22 |
+| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps (inside a slice), hold +5.5 ps (inside a slice; top alone +8.0 ps at `wchain_in_data[22]`); no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M22 |
 | max transition 80 ps data, 50 ps clock | met at both levels; worst data 77.7 ps (slice) and 76.1 ps (top), clock tree 16.4 and 18.8 ps | sign-off of both levels, M19 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M19 |
-| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck); with seeds 2 to 15, DRC covered 80 of the slice's 88 windows and 322 of the top's 384, no judged marker | sign-off of both levels and `--only drc --seed N`, M19 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M22 |
+| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck), default draw only | sign-off of both levels, M22 |
 | outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M19 |
 | placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +81.1 ps | placement reports of both levels, M19 |
 | about 24,000 cells per slice | 25,962 synthesized (HIDDEN1 = 3), 31,312 placed; the plan gives the reason | slice sign-off, M19 |
-| about 14,000 cells in the top | 10,750 synthesized, 13,983 placed; the plan gives the reason | top sign-off, M19 |
+| about 14,000 cells in the top | 10,719 synthesized, 14,148 placed; the plan gives the reason | top sign-off, M22 |
 | utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M19 |
 | top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M19 |
-| SLVT at most 32% of each level's cells | slice 0.1%, top 0.1%, the cluster with its slices 0.1% | `make level-report`, M19 |
+| SLVT at most 32% of each level's cells | slice 0.1% (31 cells), top 0.1% (12) | `make level-report`, M22 |
 | aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M19 |
-| clock skew and insertion delay | slice skew 15.6 ps, mean insertion 188.4 ps at SS; top skew 16.2 ps, mean insertion 262.0 ps at SS; port skew within limits at both levels; the cluster's insertion delays per corner are in the integration notes | sign-off of both levels and the package check, M19 |
+| clock skew and insertion delay | slice skew 15.6 ps, mean insertion 188.4 ps at SS (M19); top skew 24.1 ps, mean insertion 260.4 ps at SS; the cluster's insertion delays per corner are in the integration notes | sign-off of both levels and the package check, M22 |
 | scan chains at most 1,000 flops | slice 792 max, top 561 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M19 |
-| no unknown control output after reset | passes | `make fourstate`, M19 |
-| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | sign-off of both levels, M19 |
-| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off of both levels, M19 |
+| no unknown control output after reset | passes | `make fourstate`, M22 |
+| line and branch coverage at least 90% | slice 100% / 100% (M19), top 99.5% / 98.9% | sign-off of both levels, M22 |
+| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off of both levels, M22 |
 | clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice, 36 and 217 at the top, every trunk laid by script, no pair of one trunk net under its layer's corner spacing | `make slice-trunks`, `make cluster-trunks`, M19 |
-| hand-off package reads back cleanly | HANDOFF CHECK PASS: one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M19 |
+| hand-off package reads back cleanly | HANDOFF CHECK PASS: one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M22 |
 
 ### Grade g1134 (881 ps)
 
-Figures from run G10, with release 1.1's run G4 in parentheses where it helps to
+Figures from run G12 where the row says so, else run G10, with earlier runs in parentheses where it helps to
 compare.
 
 | target (the specification's limit) | measured | run |
@@ -140,24 +134,24 @@ compare.
 | sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | sign-off of both levels, G10 |
 | slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +30.0 ps (`shift1_q` to `act1_q`; G4 +29.8 ps) | slice sign-off, G10 |
 | slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +7.1 ps at FF, `cap_done` to the scan input of `cap_batch_q[1]`; from `sum1_q` +11.7 ps (G4: the same) | slice sign-off and `make slice-stage-table`, G10 |
-| top setup, every mode and corner | +42.7 ps (G4 +42.6 ps) | top sign-off, G10 |
-| top hold, every mode and corner | +4.2 ps at FF in `func` and `shift`, `sample_in[3]` to `sample_q[3]` (G4 +8.1 ps); `sample_in` at FF +4.5 ps at the top alone (G4 +13.0 ps) | top sign-off and `make cluster-stage-table`, G10 |
-| whole cluster timed flat, every mode at SS and FF | setup +29.9 ps, hold +3.5 ps (`sample_in[3]`; +7.1 ps inside a slice); no unconstrained endpoint or unclocked register | `make flat-timing`, G10 |
+| top setup, every mode and corner | +47.3 ps (G10 +42.7 ps) | top sign-off, G12 |
+| top hold, every mode and corner | +2.3 ps at FF in `func` and `shift`, `u_engine.u_mac.b_q[14]` to the scan input of `u_engine.u_mac.sum_q[0]`, whose clock passes the tree buffer that the trunk stage moved 2.8 um (G10 +4.2 ps) | top sign-off, G12 |
+| whole cluster timed flat, every mode at SS and FF | setup +29.9 ps (inside a slice), hold +2.3 ps (the top's path above; +7.1 ps inside a slice); no unconstrained endpoint or unclocked register | `make flat-timing`, G12 |
 | max transition 80 ps data, 50 ps clock | met at both levels; worst data 74.5 ps (slice) and 75.5 ps (top), clock tree 16.0 and 22.7 ps | sign-off of both levels, G10 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report`, G10 |
-| power | slice 25.94 mW, cluster 115.69 mW (g1063: 24.59 and 110.0), estimates through the SRAMs | sign-off of both levels, G10 and M19 |
-| DRC and LVS | pass at both levels; with seeds 2 to 15, DRC covered 80 of the slice's 88 windows and 321 of the top's 384, no judged marker. G4's M3 corner spacing and LVS shorts are gone | sign-off of both levels and `--only drc --seed N`, G10 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report`, G12 |
+| power | slice 25.94 mW, cluster 115.74 mW (g1063: 24.59 and 109.99), estimates through the SRAMs | sign-off of both levels, G12 and M22 |
+| DRC and LVS | pass at both levels, default draw only | sign-off of both levels, G12 |
 | routing | no marker at either level; G4's M2 shorts and M3 corner spacing and G8's M5 corner spacing are gone | sign-off of both levels, G10 |
 | outline, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, the outline of g1063, both goals pass | sign-off of both levels, G10 |
 | placed setup within 5% of 881 ps (-44 ps), func at SS | slice +27.9 ps, top +21.8 ps | placement reports of both levels, G10 |
-| SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.2% (27), the cluster with its slices 0.9% (G4: 0.9%, 0.3%, 0.9%) | `make level-report`, G10 |
-| clock skew and insertion delay | slice skew 14.3 ps, mean insertion 189.4 ps at SS (G4: 14.3 ps); top skew 30.1 ps, mean insertion 257.0 ps at SS; the cluster's insertion delays per corner, and their differences from g1063's, are in the integration notes | sign-off of both levels and the package check, G10 |
+| SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.3% (40) | `make level-report`, G12 |
+| clock skew and insertion delay | slice skew 14.3 ps, mean insertion 189.4 ps at SS (G10); top skew 21.6 ps, mean insertion 258.5 ps at SS; the cluster's insertion delays per corner, and their differences from g1063's, are in the integration notes | sign-off of both levels and the package check, G12 |
 | scan chains at most 1,000 flops | every chain shifts at both levels | `make slice-scan-sim`, `make cluster-scan-sim`, G10 |
-| no unknown control output after reset | passes | `make fourstate`, G10 |
-| line and branch coverage at least 90% | slice 100% / 100%, top 99.7% / 99.0% | sign-off of both levels, G10 |
-| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20; G4's survivor `u_mac.enable` stuck at 1 is caught by the stall run | sign-off of both levels, G10 |
+| no unknown control output after reset | passes | `make fourstate`, G12 |
+| line and branch coverage at least 90% | slice 100% / 100% (G10), top 99.5% / 98.9% | sign-off of both levels, G12 |
+| mutants caught | slice 29 of 30 and 20 of 20 (G10), top 30 of 30 and 20 of 20 | sign-off of both levels, G12 |
 | clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 359 leaf nets in the slice, 36 and 220 at the top, no pair of one trunk net under its layer's corner spacing | `make slice-trunks`, `make cluster-trunks`, G10 |
-| hand-off package reads back cleanly, and tells the grades apart | HANDOFF CHECK PASS: LEFs equal to g1063's, library names and `min_period` of the grade, chain period 881 ps; the check fails on a view with g1063's period | `make handoff`, `make handoff-fault`, G10 |
+| hand-off package reads back cleanly, and tells the grades apart | HANDOFF CHECK PASS: LEFs equal to g1063's, library names and `min_period` of the grade, chain period 881 ps; the fault test fails on a view with g1063's period | `make handoff`, `make handoff-fault`, G12 |
 
 ![nne_slice of grade g1063 after routing, run M19](runs/img/rel12/m19_nne_slice_route.png)
 
@@ -178,9 +172,11 @@ each memory with the specification's 2 or 3 mW. The integration notes
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit c769963, the last commit that changed `rtl/`. After
-the freeze an RTL change needs a reason from a report, a review or a failing
-test. Coverage of lines and branches runs in CI at both levels.
+The RTL was frozen at commit c769963. After the freeze an RTL change needs a
+reason from a report, a review or a failing test. Release 1.3 changed the top's
+RTL for five faults, each shown by a failing test (`runs/2026-12-23-release-1.3.rst`);
+the slice's RTL is unchanged since the freeze. Coverage of lines and branches runs
+in CI at both levels.
 
 The outlines at the freeze, derived in `doc/plan.rst` (Sizes and margins), are
 locked goals on `die_area_um2` in both levels' limits, and both pass:
@@ -193,7 +189,7 @@ locked goals on `die_area_um2` in both levels' limits, and both pass:
 ## What is closed and what is open
 
 Closed for both grades: the specification (`doc/interface.rst`, `doc/plan.rst`),
-the integration notes (`doc/integration.rst`, with release 1.2's figures), the
+the integration notes (`doc/integration.rst`, with release 1.3's figures), the
 review table (`doc/design_review.rst`, with the speed grade's findings S1 to S7),
 the bit-exact reference model and its vectors (`model/`, `tests/cases/`), the
 whole RTL at full size, frozen, the testbench (twelve runs: the eleven locked
@@ -203,26 +199,35 @@ from RTL to GDS with the clock trunks laid by script and the leaf wires kept off
 other pins' access, the hand-off views with their package check, flat timing, the
 trunk report, the level report, the release records, and CI.
 
-Closed for g1063: release 1.2's sign-off of both levels (run M19, SIGNOFF PASS in
-`make signoff` and with `--release`), with the outline goals and the release
-bars, and the IR-drop sum per rail.
+Closed for both grades in release 1.3: the five RTL repairs (core reset at the
+slices and the soft output after a reset, BATCH written while armed, ARMED at the
+end of a batch, the AHB half's core-reset flag, the engine's invariants), each
+with a test that fails on commit c7cdd61 and passes now; the documents' corrected
+statements of resets, BATCH, ARMED, the access bound, the swap window and
+automatic mode; and the layout of both grades again, with SIGNOFF PASS at both
+slices in `make signoff` and with `--release`, and at both tops with `--record`
+and `--release` (30 passed each, the lock compared).
 
-Closed for g1134: the sign-off of both levels (run G10, SIGNOFF PASS in
-`make signoff` and with `--release`), with release 1.1's leaf-wire markers gone;
-timing at 881 ps at both levels and flat, with no RTL change; the grade's period
-goal; the IR-drop sum per rail; the package check against g1063's views; the
-mutant that survived in the grade's draw in release 1.1, now caught by the stall
-run.
+Closed for g1063: run M22, with the outline goals and the IR-drop sum per rail.
+
+Closed for g1134: run G12, timing at 881 ps at both levels and flat, the grade's
+period goal, the IR-drop sum per rail and the package check against g1063's views.
 
 Open, and weaknesses that stand without failing a check:
 
+- `make signoff` at commit a01c52f failed at both tops on the record check alone,
+  because the repair moved the count of excepted endpoints beyond 2% of release
+  1.2's row. The rows were recorded again from M22 and G12 (commit 5f5a10a), and
+  `--release` then passed; a whole `make signoff` at 5f5a10a was not run again.
 - Hold margins are small at the fast corner, against 8 ps of hold uncertainty
-  that every figure already includes. g1063's top holds by +0.5 ps at FF on a scan
-  path (`cap_done_q[3]` to the scan input of `u_engine.u_mac.value_q[31]`, runs
-  M17 to M19; M13: +3.8 ps), and flat timing gives +1.8 ps on the same path.
-  g1134's top holds by +4.2 ps at FF at `sample_in[3]` (G4: +8.1 ps), and its
-  `sample_in` hold at the top alone fell from +13.0 ps in G4 to +4.5 ps in G10;
-  G4's path report was not kept, so the cause was not traced.
+  that every figure already includes: +2.3 ps at g1134's top on a scan path whose
+  capture clock passes `clkbuf_4_6__f_engine_clk`, which the trunk stage moved
+  2.8 um (G10: +4.2 ps), and +8.6 ps at g1063's top.
+- DRC seeds 2 to 15 were not drawn on the new tops, so only the default draw of
+  sign-off's DRC windows was checked there.
+- The AHB half's core-reset flag now clears one `hclk` edge later (the third after
+  the rise, the fourth when the rise meets an edge), as the interface states; a
+  transfer in that window gets ERROR.
 - The SRAM macros have typical views only and no layout in the kit, so they stream
   as outlines, every path through them is an estimate, and the power and IR-drop
   figures take their power from the specification. The integration notes say
@@ -254,7 +259,7 @@ and pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (also `bash .ci/run`): model tests, vector and design-description checks, the lane bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice through placement with its checks, `signoff run --early` at both levels, and for g1134 `--only lock,design` on both configurations and `--early` on both synthesized netlists |
+| `make ci` | the test command (also `bash .ci/run`): model tests, vector and design-description checks, the lane bench, the repair bench and the flag check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice through placement with its checks, `signoff run --early` at both levels, and for g1134 `--only lock,design` on both configurations and `--early` on both synthesized netlists |
 | `make place` | both levels from RTL through placement, a database after every stage in `build/<level>/` |
 | `make slice-finish slice-views` | the slice's clock tree, laid clock trunks, routing with the leaf nets routed first, the routing ECO, fill, GDS, and its LEF and SS, TT and FF Liberty views |
 | `make cluster-finish` | the same stages for the top, through fill and GDS |
@@ -263,6 +268,8 @@ and pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make signoff` | both levels rebuilt to GDS, both whole sign-off runs and every own check below; one line a step in `build/signoff_all/summary.txt` |
 | `make signoff GRADE=g1134` | the same for the 881 ps grade, in `build/g1134/`, with `signoff/nne_slice_g1134.toml` and `signoff/nne_cluster_g1134.toml`; every target below takes `GRADE` |
 | `make slice-stage-table STAGE=routed` | the worst setup path into each pipeline stage, the hold from `sum1_q`, the SLVT share and the clock latency of a placed, tree or routed level (`STAGE=placed`, `cts` or `routed`; `cluster-stage-table` for the top) |
+| `make repairs` | the repair bench in Verilator (`tb/nne_repair_tb.sv`): the first word and chain message after a core reset, short resets in traffic with every stage loaded, BATCH written while a batch is armed, ARM at the end of a batch |
+| `make ahb-flag` | the Icarus check of the AHB half at a core reset 10 ps before an `hclk` edge, with every flop whose value at that edge depends on the flag set to either value |
 | `bash tests/run_lane_chain.sh` | a leader and three followers of the RTL in Verilator with registers added on the weight chain, programmed by the swap-delay rule of the integration notes; one run with a wrong delay must fail |
 | `make flat-timing` | the whole cluster timed flat in OpenSTA from both levels' final netlists and parasitics, one session per mode and corner; fails on any unconstrained endpoint or unclocked register |
 | `make level-report` | utilization of the slice, the spine and the channel, channel width, SLVT share, each mode's derates, and the static IR drop of both levels per rail against 2.5% |
@@ -283,9 +290,9 @@ the content of its inputs changes.
 |---|---|
 | `doc/` | specification, plan, integration notes, review table |
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `slice/`, `top/`, `models/` (memory and clock-gate models, simulation only) |
-| `tb/` | the cluster testbench |
+| `tb/` | the cluster testbench and the repair bench |
 | `model/` | reference model, channel, training, vector generator |
-| `tests/` | model tests, generated vectors, the four-state bench, the lane bench of the weight chain |
+| `tests/` | model tests, generated vectors, the four-state bench, the lane bench of the weight chain, the flag check and the runners of the own benches |
 | `constraints/` | SDC by level and mode, and the `core_clk` period of each speed grade |
 | `grades/` | a speed grade's own flow settings, by stage |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
