@@ -43,8 +43,8 @@ were made at 5f5a10a on that build.
   test, flat timing, the level report, both trunk reports, scan shift of every
   chain and the four-state run (`runs/reports/rel13/m22_make_signoff.txt`,
   `g12_make_signoff.txt`).
-- The slices are release 1.2's to the bit in effect: their RTL and flow inputs are
-  unchanged, and their sign-off figures and routed pictures equal M19's and G10's.
+- The slices' RTL and flow inputs are release 1.2's,
+  and their sign-off figures and routed pictures equal M19's and G10's.
 - DRC: the default draw passed at both levels of both grades. Seeds 2 to 15 were
   not drawn in this release; release 1.2's coverage (80 of 88 slice and 321 or 322
   of 384 top windows) was on its own layouts and says nothing of the new tops.
