@@ -74,11 +74,13 @@ First review
        resets to idle and waits for the request to fall, and ``hreadyout`` stays
        low until ``hresetn``.
      - high
-     - A core half that leaves reset with a request raised answers it at once
-       with an acknowledge that carries the error flag, and the AHB half
-       completes that transfer with ERROR.
+     - After a core reset the core half answers every request with an
+       acknowledge that carries the error flag until it has seen the AHB half's
+       core-reset flag set and clear, and the AHB half completes that transfer
+       with ERROR. A transfer ended so is not carried out.
      - bench run ``core_reset`` (a one-cycle core reset during a pending
-       transfer)
+       transfer), repair bench run ``reset_write`` (short pulses swept over the
+       first ``hclk`` cycles of a register write)
    * - R6
      - The leader swapped at once and only the followers waited ``SWAP_DELAY``.
        Follower 24 sees the swap message at least 47 cycles after the leader, so

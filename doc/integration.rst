@@ -333,7 +333,9 @@ Resets.
      - from the first ``core_clk`` edge after the fall ``soft_out``,
        ``soft_valid`` and ``wchain_out_valid`` are 0, ``sample_valid`` is
        ignored and nothing is forwarded, and every AHB-Lite transfer ends with
-       ERROR once the synchronized flag is set (within 3 ``hclk`` cycles)
+       ERROR once the synchronized flag is set (within 3 ``hclk`` cycles); a
+       transfer ended with ERROR for the reset is not carried out, except a
+       ``u_weights`` write already made when the pin fell
      - every register, bank and table is at its reset value, so the cluster is a
        follower with ``SWAP_DELAY`` = 0 and must be programmed again; for a rise
        in cycle q-1 the sample word and chain message of cycle q+1 are the first

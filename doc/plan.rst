@@ -656,6 +656,23 @@ follower a shadow or table write waits for a cycle without a chain load, so a
 stream of loads can hold it for the stream's whole length (51 loads for a lane's
 update at the built H).
 
+A short core reset can end before the AHB half's flag is set, since the flag takes
+two ``hclk`` edges to pass its plain flops. A request raised in that gap reaches a
+core half that is already out of reset, while the AHB half ends the transfer with
+ERROR once the flag is set. The core half therefore takes the flag through a
+synchronizer of its own and refuses every request, with the error flag, from
+reset until it has seen the flag set and then clear. The AHB half raises no
+request while the flag is set, and drops a raised one at the edge after it sees the
+flag, so any request raised before the flag was set is high while the flag is set
+or at the latest until it clears. The flag is set for at least one ``hclk`` cycle
+and clears no earlier than two ``hclk`` edges after ``core_rst_n`` rises, while the
+core leaves reset two ``core_clk`` edges after the rise. With ``hclk`` the slower
+clock, the core half is out of reset before the flag clears, sees the flag set, and
+sees any such request before it sees the flag clear. It leaves the refusing state
+only in a cycle with the request low, and the guard of 12 ``hclk`` cycles keeps
+the next request well after that. With ``test_mode`` = 1 the flag is the pin itself
+and there is no gap, so the core half does not wait for it.
+
 A reset of one domain leaves the other running. A core reset alone resets the
 slices, tables, banks, registers, engine, capture state, chain and pipeline, while
 the AHB half answers ERROR. An ``hresetn`` alone resets the AHB half and its side
@@ -666,7 +683,8 @@ Clock-domain crossing
 =====================
 
 The two halves of the AHB-Lite path exchange a four-phase request and acknowledge.
-Only the two handshake lines and the core-reset flag are synchronized. Everything
+Only the two handshake lines and the core-reset flag are synchronized, the flag
+into both domains. Everything
 else is qualified data, held stable by its source for as long as the other side
 can sample it.
 
@@ -693,6 +711,10 @@ can sample it.
      - pin
      - ``hclk``
      - ``nne_reset_flag``: a catch flop cleared by the pin, then two flops
+   * - core-reset flag, for the core half
+     - ``hclk``
+     - ``core_clk``
+     - ``nne_sync``, two flops, from the flag's last flop
    * - address, write data, direction
      - ``hclk``
      - ``core_clk``

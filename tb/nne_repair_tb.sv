@@ -3,7 +3,6 @@
 module nne_repair_tb;
 
   localparam int LATENCY = 12;
-  localparam realtime HCLK_PERIOD = 2.5;
   localparam realtime CORE_DRIVE = 0.1;
   localparam realtime LIMIT_NS = 400000.0;
   localparam longint NEVER = 64'd1 << 40;
@@ -12,6 +11,7 @@ module nne_repair_tb;
   localparam logic [11:0] STATUS  = 12'h004;
   localparam logic [11:0] BATCH   = 12'h008;
   localparam logic [11:0] DECIM   = 12'h00C;
+  localparam logic [11:0] SWAP_DELAY = 12'h014;
   localparam logic [11:0] SHIFT   = 12'h018;
   localparam logic [11:0] COMMAND = 12'h028;
   localparam logic [11:0] ID      = 12'h02C;
@@ -48,6 +48,7 @@ module nne_repair_tb;
 
   // clocks
   real period_ns = 0.941;
+  realtime hclk_period = 2.5;
   realtime core_high;
   realtime core_low;
   logic core_clk = 0;
@@ -64,8 +65,9 @@ module nne_repair_tb;
   end
 
   initial begin
+    void'($value$plusargs("hclk_ns=%f", hclk_period));
     #0.3;
-    forever #(HCLK_PERIOD / 2) hclk = ~hclk;
+    forever #(hclk_period / 2) hclk = ~hclk;
   end
 
   // design under test
@@ -831,7 +833,7 @@ module nne_repair_tb;
     ahb_write(COMMAND, CMD_ARM, "first arm");
     expect_status(ST_ARMED, "first arm, before the stream");
 
-    issue_time = hclk_edge + HCLK_PERIOD * $ceil(150.0 * period_ns / HCLK_PERIOD);
+    issue_time = hclk_edge + hclk_period * $ceil(150.0 * period_ns / hclk_period);
     expected = cycle + longint'($floor((issue_time + REQUEST_NS - core_edge) / period_ns + 1.0e-6)) + 1
                + ARM_EDGES;
     start = expected - target;
@@ -903,6 +905,88 @@ module nne_repair_tb;
       if (!landed.exists(d)) fail($sformatf("no case landed the second arm %0d cycles after the first", d));
   endtask
 
+  // write ended by a core reset
+  // a write of SWAP_DELAY 1 whose address phase is taken at hclk edge h meets a
+  // core_rst_n pulse starting 0 to 4 ns after h; it must end with ERROR and
+  // leave SWAP_DELAY at the 0 the reset gives
+  localparam int PULSES = 48;
+  localparam realtime EDGE_MARGIN = 0.003;
+
+  function automatic bit near(input realtime t, input realtime origin, input realtime period);
+    realtime phase;
+    phase = t - origin - period * $floor((t - origin) / period);
+    return phase < EDGE_MARGIN || phase > period - EDGE_MARGIN;
+  endfunction
+
+  function automatic bit near_edge(input realtime t, input realtime core_rise, input realtime hclk_rise);
+    return near(t, core_rise, period_ns) || near(t, core_rise + core_high, period_ns)
+           || near(t, hclk_rise, hclk_period) || near(t, hclk_rise + hclk_period / 2, hclk_period);
+  endfunction
+
+  task automatic test_reset_write();
+    realtime start;
+    realtime width;
+    realtime edge_h;
+    logic [31:0] value;
+    longint at;
+    int id;
+    int refused = 0;
+    int kept = 0;
+    bit error;
+    string answer;
+    string what;
+
+    bring_up();
+    recover();
+    mark_name = "r";
+    note($sformatf("hclk period %0.3f ns", hclk_period));
+
+    for (int k = 0; k < PULSES; k++) begin
+      // starts in even steps, widths from 20 to 320 ps in an interleaved order
+      start = 4.0 * k / PULSES;
+      width = (20 + ((7 * k) % PULSES) * 300 / (PULSES - 1)) / 1000.0;
+
+      ahb_write(SWAP_DELAY, 0, $sformatf("case %0d, SWAP_DELAY cleared", k));
+      hclk_cycles(24);
+      issue_write(SWAP_DELAY, 1, id, at);
+      hclk_cycles(2);
+      edge_h = $realtime;
+
+      // a fall or rise within 3 ps of a clock edge is moved later in 5 ps steps,
+      // since a bench process waking on a core_clk edge can cost that edge its
+      // output checks in Verilator, and a tie with an hclk edge is a race
+      while (near_edge(edge_h + start, core_edge, edge_h) || near_edge(edge_h + start + width, core_edge, edge_h))
+        start += 0.005;
+
+      // pulse
+      #(start);
+      mark = cycle + 1;
+      core_rst_n = 0;
+      #(width);
+      core_rst_n = 1;
+      if (!master.accept_time.exists(id) || master.accept_time[id] != edge_h)
+        fail($sformatf("internal: case %0d, the address phase of the write was not taken at edge h", k));
+
+      master.wait_id(id);
+      error = !master.aborted[id] && master.resp[id];
+      answer = master.aborted[id] ? "nothing" : (master.resp[id] ? "ERROR" : "OKAY");
+      hclk_cycles(40);
+      what = $sformatf("case %0d, core_rst_n low for %0.0f ps from %0.3f ns after edge h",
+                       k, width * 1000.0, start);
+      ahb_read(SWAP_DELAY, value, what);
+
+      if (error) refused++;
+      if (value == 1) kept++;
+      if (!error || value != 0)
+        fail($sformatf("%s: the SWAP_DELAY 1 write answered %s and SWAP_DELAY reads %0h, expected ERROR and 0",
+                       what, answer, value));
+      else
+        note($sformatf("%s: ERROR, SWAP_DELAY reads 0", what));
+    end
+
+    note($sformatf("%0d of %0d writes ended with ERROR, %0d left SWAP_DELAY reading 1", refused, PULSES, kept));
+  endtask
+
   // watchdog and test selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) fail("no +test given");
@@ -919,6 +1003,7 @@ module nne_repair_tb;
       "reset_short": test_reset_short();
       "batch_armed": test_batch_armed();
       "arm_end":     test_arm_end();
+      "reset_write": test_reset_write();
       default: fail({"unknown test ", test_name});
     endcase
     core_cycles(LATENCY + 4);

@@ -15,7 +15,7 @@ rtl=rtl
 [ $# -ge 1 ] && rtl=$(absolute "$1")
 out=build/ownchecks/repairs
 [ $# -ge 2 ] && out=$(absolute "$2")
-tests=(reset_first reset_short batch_armed arm_end)
+tests=(reset_first reset_short batch_armed arm_end reset_write)
 
 give_up() {
   echo "$1"
@@ -46,19 +46,37 @@ if ! timeout 600 verilator --binary --timing -Wno-fatal -j 4 --top-module nne_re
   give_up "the bench does not compile, see $out/compile.log"
 fi
 
+# settings of each run, a comma between plusargs; - runs the defaults
+settings() {
+  case "$1" in
+    reset_write) echo "period_ns=0.941 period_ns=0.881 period_ns=0.941,hclk_ns=2.9" ;;
+    *) echo "-" ;;
+  esac
+}
+
 # a run passes only with a PASS line last and exit status 0
 failed=0
 for name in "${tests[@]}"; do
-  log=$out/$name.log
-  timeout 120 "$out/obj/Vnne_repair_tb" +test="$name" > "$log" 2>&1
-  status=$?
-  cat "$log"
-  if [ "$status" -eq 0 ] && [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" = "BENCH PASS" ]; then
-    echo "PASS  $name"
-  else
-    echo "FAIL  $name, exit status $status"
-    failed=1
-  fi
+  for setting in $(settings "$name"); do
+    args=()
+    label=$name
+    log=$out/$name.log
+    if [ "$setting" != "-" ]; then
+      IFS=, read -ra plusargs <<< "$setting"
+      for plusarg in "${plusargs[@]}"; do args+=("+$plusarg"); done
+      label="$name ${args[*]}"
+      log=$out/$name.${setting//,/.}.log
+    fi
+    timeout 120 "$out/obj/Vnne_repair_tb" +test="$name" "${args[@]}" > "$log" 2>&1
+    status=$?
+    cat "$log"
+    if [ "$status" -eq 0 ] && [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" = "BENCH PASS" ]; then
+      echo "PASS  $label"
+    else
+      echo "FAIL  $label, exit status $status"
+      failed=1
+    fi
+  done
 done
 
 if [ "$failed" -eq 0 ]; then

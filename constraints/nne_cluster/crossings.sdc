@@ -13,6 +13,11 @@ set request [get_cells {u_ahb.req$*}]
 set_max_delay $grade_period -ignore_clock_latency -from $request -to [get_clocks core_clk]
 set_false_path -hold -from $request -to [get_clocks core_clk]
 
+# the AHB half's core-reset flag enters the core through a two-flop synchronizer
+set reset_flag [get_cells {u_ahb.u_core_reset_flag.stage*}]
+set_max_delay $grade_period -ignore_clock_latency -from $reset_flag -to [get_clocks core_clk]
+set_false_path -hold -from $reset_flag -to [get_clocks core_clk]
+
 # address, direction and write data are held from the request until the acknowledge falls
 set request_fields [get_cells {u_ahb.req_addr* u_ahb.req_write$* u_ahb.req_wdata*}]
 set_max_delay $grade_period -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]

@@ -13,6 +13,7 @@ module nne_ahb_slave (
   output logic        hresp,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  output logic        core_ready_q,
   output logic        req,
   output logic [9:0]  req_addr,
   output logic        req_write,
@@ -56,7 +57,8 @@ module nne_ahb_slave (
     .clk       (hclk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_ready)
+    .rst_out_n (core_ready),
+    .ready_q   (core_ready_q)
   );
 
   nne_sync u_ack_sync (

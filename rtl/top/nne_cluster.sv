@@ -44,6 +44,7 @@ module nne_cluster (
   logic [SLICES-1:0][63:0] cap_rd_data;
   logic [15:0]            slice_scan_out;
 
+  logic                   ahb_core_ready;
   logic                   req;
   logic [9:0]             req_addr;
   logic                   req_write;
@@ -304,6 +305,7 @@ module nne_cluster (
     .hresp        (hresp),
     .core_rst_n   (core_rst_n),
     .test_mode    (test_mode),
+    .core_ready_q (ahb_core_ready),
     .req          (req),
     .req_addr     (req_addr),
     .req_write    (req_write),
@@ -317,6 +319,8 @@ module nne_cluster (
   nne_regs u_regs (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_mode     (test_mode),
+    .ahb_ready     (ahb_core_ready),
     .req           (req),
     .req_addr      (req_addr),
     .req_write     (req_write),

@@ -3,6 +3,8 @@ module nne_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        ahb_ready,
   input  logic        req,
   input  logic [9:0]  req_addr,
   input  logic        req_write,
@@ -71,6 +73,10 @@ module nne_regs
 
   state_t                state;
   logic                  req_seen;
+  logic                  ahb_ready_seen;
+  logic                  flag_seen;
+  logic                  settled;
+  logic                  settle;
   logic                  cancel;
   logic [9:0]            access_addr;
   logic                  access_write;
@@ -123,6 +129,28 @@ module nne_regs
     .q   (req_seen)
   );
 
+  nne_sync u_ready_sync (
+    .clk (clk),
+    .d   (ahb_ready),
+    .q   (ahb_ready_seen)
+  );
+
+  // AHB half's view of the reset
+  // A short core reset can end before the AHB half's flag sets, and a request
+  // raised in between is ended there with ERROR. Until the flag has been seen
+  // to set and clear again, every request is therefore refused, so none of them
+  // is carried out. The flag sets for at least one hclk cycle, which the
+  // synchronizer sees because hclk is the slower clock.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_seen <= 1'b0;
+    end else if (!ahb_ready_seen) begin
+      flag_seen <= 1'b1;
+    end
+  end
+
+  assign settle = test_mode || (flag_seen && ahb_ready_seen);
+
   // handshake sequence
   // a request that falls before its access ends was dropped by an AHB reset,
   // and the access then completes without an acknowledge
@@ -131,14 +159,16 @@ module nne_regs
       state <= FRESH;
       ack <= 1'b0;
       cancel <= 1'b0;
+      settled <= 1'b0;
     end else begin
       case (state)
         FRESH: begin
           if (req_seen) begin
             state <= ACK;
             ack <= 1'b1;
-          end else begin
+          end else if (settle) begin
             state <= IDLE;
+            settled <= 1'b1;
           end
         end
         IDLE: begin
@@ -165,8 +195,11 @@ module nne_regs
           end
         end
         default: begin
-          if (!req_seen) begin
+          if (!req_seen && settled) begin
             state <= IDLE;
+            ack <= 1'b0;
+          end else if (!req_seen) begin
+            state <= FRESH;
             ack <= 1'b0;
           end
         end

@@ -2,7 +2,8 @@ module nne_reset_flag (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic ready_q
 );
 
   logic       caught;
@@ -25,5 +26,8 @@ module nne_reset_flag (
 
   // scan and test patterns drive the flag straight from the pin
   assign rst_out_n = test_mode ? rst_in_n : stage[1];
+
+  // the core half reads the flop itself, ahead of the bypass, through its own synchronizer
+  assign ready_q = stage[1];
 
 endmodule
