@@ -79,8 +79,8 @@ First review
        core-reset flag set and clear, and the AHB half completes that transfer
        with ERROR. A transfer ended so is not carried out.
      - bench run ``core_reset`` (a one-cycle core reset during a pending
-       transfer), repair bench run ``reset_write`` (short pulses swept over the
-       first ``hclk`` cycles of a register write)
+       transfer), repair bench runs ``reset_write`` and ``reset_access`` (short
+       pulses swept over a register write from its address phase to its end)
    * - R6
      - The leader swapped at once and only the followers waited ``SWAP_DELAY``.
        Follower 24 sees the swap message at least 47 cycles after the leader, so

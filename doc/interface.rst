@@ -505,11 +505,14 @@ because of a core reset is not carried out. After a core reset the core half
 answers every request with an acknowledge carrying the error flag until it has
 seen the AHB half's core-reset flag set and clear again, so a request that the AHB
 half raised before its flag was set is refused in the core too, however short the
-reset. This holds while the ``hclk`` period is longer than the ``core_clk`` period,
-as in both functional modes of every grade, and with ``test_mode`` = 1. The one
+reset. This holds with ``test_mode`` = 0 while the ``hclk`` period is longer than
+the ``core_clk`` period, as in both functional modes of every grade. The one
 exception is a ``u_weights`` write that the core had already made when
 ``core_rst_n`` fell: the memories are not reset, so the word stays written, although
-the transfer can still end with ERROR. No reset of either domain, however short,
+the transfer can still end with ERROR. With ``test_mode`` = 1 both halves take the
+pin itself at their own edges, so a pulse that an ``hclk`` edge sees and no
+``core_clk`` edge sees ends a waiting transfer with ERROR while the core carries it
+out. No reset of either domain, however short,
 leaves the AHB half waiting. The synchronized core-reset
 flag is set within 3 ``hclk`` cycles of ``core_rst_n`` falling. It clears at the
 third ``hclk`` edge after ``core_rst_n`` rises, or at the fourth when the rise comes

@@ -671,7 +671,10 @@ clock, the core half is out of reset before the flag clears, sees the flag set, 
 sees any such request before it sees the flag clear. It leaves the refusing state
 only in a cycle with the request low, and the guard of 12 ``hclk`` cycles keeps
 the next request well after that. With ``test_mode`` = 1 the flag is the pin itself
-and there is no gap, so the core half does not wait for it.
+and there is no gap, so the core half does not wait for it. Each half then samples
+the pin at its own edges, and a pulse that only an ``hclk`` edge sees ends a
+waiting transfer with ERROR that the core carries out. In test mode
+``core_rst_n`` must therefore be held low across an edge of each clock.
 
 A reset of one domain leaves the other running. A core reset alone resets the
 slices, tables, banks, registers, engine, capture state, chain and pipeline, while

@@ -987,6 +987,142 @@ module nne_repair_tb;
     note($sformatf("%0d of %0d writes ended with ERROR, %0d left SWAP_DELAY reading 1", refused, PULSES, kept));
   endtask
 
+  // core reset during the access
+  // the same write meets a pulse starting 4 ns to 9 hclk periods after h,
+  // across the request's rise, the core's access, its acknowledge and the end
+  // of the transfer
+  localparam int ACCESS_PULSES = 72;
+  localparam realtime ACCESS_FROM_NS = 4.0;
+  localparam real ACCESS_TO_PERIODS = 9.0;
+  localparam int HANG_CYCLES = 200;
+
+  // edge opening the last data-phase cycle of a write, counted from edge h;
+  // the master samples the response half a period after it
+  function automatic int last_edge_of(input int id, input realtime edge_h);
+    return int'($floor((master.done_time[id] - hclk_period / 2 - edge_h) / hclk_period + 0.5));
+  endfunction
+
+  task automatic test_reset_access();
+    realtime span;
+    realtime start;
+    realtime width;
+    realtime edge_h;
+    logic [31:0] value;
+    longint at;
+    int id;
+    int waited;
+    int fall_edge;
+    int last_edge;
+    int undisturbed;
+    int refused = 0;
+    int accepted = 0;
+    int kept = 0;
+    int open_refused = 0;
+    int open_accepted = 0;
+    string open_cases = "";
+    string answer;
+    string what;
+
+    bring_up();
+    recover();
+    mark_name = "r";
+    span = ACCESS_TO_PERIODS * hclk_period - ACCESS_FROM_NS;
+    note($sformatf("hclk period %0.3f ns, pulses from %0.3f to %0.3f ns after edge h",
+                   hclk_period, ACCESS_FROM_NS, ACCESS_FROM_NS + span));
+
+    // undisturbed write
+    ahb_write(SWAP_DELAY, 0, "undisturbed write, SWAP_DELAY cleared");
+    hclk_cycles(24);
+    issue_write(SWAP_DELAY, 1, id, at);
+    hclk_cycles(2);
+    edge_h = $realtime;
+    finish_write(id, "undisturbed write");
+    undisturbed = last_edge_of(id, edge_h);
+    note($sformatf("undisturbed SWAP_DELAY write: last data-phase cycle h+%0d", undisturbed));
+    if ((undisturbed + 1) * hclk_period > ACCESS_FROM_NS + span)
+      fail($sformatf("the pulses end %0.3f ns after edge h, before the undisturbed write ends in cycle h+%0d",
+                     ACCESS_FROM_NS + span, undisturbed));
+
+    for (int k = 0; k < ACCESS_PULSES; k++) begin
+      // starts in even steps, widths from 20 to 320 ps in an interleaved order
+      start = ACCESS_FROM_NS + span * k / (ACCESS_PULSES - 1);
+      width = (20 + ((7 * k) % ACCESS_PULSES) * 300 / (ACCESS_PULSES - 1)) / 1000.0;
+
+      ahb_write(SWAP_DELAY, 0, $sformatf("case %0d, SWAP_DELAY cleared", k));
+      hclk_cycles(24);
+      issue_write(SWAP_DELAY, 1, id, at);
+      hclk_cycles(2);
+      edge_h = $realtime;
+
+      // clear of the clock edges
+      while (near_edge(edge_h + start, core_edge, edge_h) || near_edge(edge_h + start + width, core_edge, edge_h))
+        start += 0.005;
+      fall_edge = int'($floor(start / hclk_period));
+
+      // pulse
+      #(start);
+      mark = cycle + 1;
+      core_rst_n = 0;
+      #(width);
+      core_rst_n = 1;
+      if (!master.accept_time.exists(id) || master.accept_time[id] != edge_h)
+        fail($sformatf("internal: case %0d, the address phase of the write was not taken at edge h", k));
+
+      // end of the write
+      waited = 0;
+      while (!master.done[id] && !master.aborted[id] && waited < HANG_CYCLES) begin
+        @(posedge hclk);
+        waited++;
+      end
+      what = $sformatf("case %0d, core_rst_n low for %0.0f ps from %0.3f ns after edge h, in cycle h+%0d",
+                       k, width * 1000.0, start, fall_edge);
+      if (!master.done[id] && !master.aborted[id]) begin
+        fail($sformatf("%s: the SWAP_DELAY 1 write has not ended %0d hclk cycles after the pulse", what, HANG_CYCLES));
+        break;
+      end
+      if (master.aborted[id]) begin
+        fail($sformatf("%s: the SWAP_DELAY 1 write answered nothing", what));
+        continue;
+      end
+      last_edge = last_edge_of(id, edge_h);
+      answer = master.resp[id] ? "ERROR" : "OKAY";
+      what = $sformatf("%s, write ending in cycle h+%0d", what, last_edge);
+
+      hclk_cycles(40);
+      ahb_read(SWAP_DELAY, value, what);
+
+      if (master.resp[id]) refused++;
+      else accepted++;
+      if (value == 1) kept++;
+      if (value != 0)
+        fail($sformatf("%s: the SWAP_DELAY 1 write answered %s and SWAP_DELAY reads %0h, expected 0",
+                       what, answer, value));
+
+      // the core-reset flag is set by the third hclk edge after the fall and ends
+      // a write still waiting with ERROR; an ERROR shows hresp high in the cycle
+      // before its last, so a fall in or after the last cycle leaves OKAY, and
+      // between the two the answer is open
+      if (!master.resp[id] && last_edge > fall_edge + 3) begin
+        fail($sformatf("%s: OKAY, expected ERROR as the core-reset flag was set while the write still waited",
+                       what));
+      end else if (master.resp[id] && last_edge <= fall_edge) begin
+        fail($sformatf("%s: ERROR, expected OKAY as the last data-phase cycle began before the fall", what));
+      end else if (last_edge <= fall_edge + 3 && last_edge > fall_edge) begin
+        if (master.resp[id]) open_refused++;
+        else open_accepted++;
+        open_cases = {open_cases, $sformatf(" %0d:%s", k, answer)};
+        note($sformatf("%s: %s, SWAP_DELAY reads %0h, either answer allowed", what, answer, value));
+      end else begin
+        note($sformatf("%s: %s, SWAP_DELAY reads %0h", what, answer, value));
+      end
+    end
+
+    note($sformatf("%0d of %0d writes ended with ERROR and %0d with OKAY, %0d left SWAP_DELAY reading 1",
+                   refused, ACCESS_PULSES, accepted, kept));
+    note($sformatf("answer open in %0d cases, %0d ERROR and %0d OKAY:%s",
+                   open_refused + open_accepted, open_refused, open_accepted, open_cases));
+  endtask
+
   // watchdog and test selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) fail("no +test given");
@@ -1004,6 +1140,7 @@ module nne_repair_tb;
       "batch_armed": test_batch_armed();
       "arm_end":     test_arm_end();
       "reset_write": test_reset_write();
+      "reset_access": test_reset_access();
       default: fail({"unknown test ", test_name});
     endcase
     core_cycles(LATENCY + 4);

@@ -15,7 +15,7 @@ rtl=rtl
 [ $# -ge 1 ] && rtl=$(absolute "$1")
 out=build/ownchecks/repairs
 [ $# -ge 2 ] && out=$(absolute "$2")
-tests=(reset_first reset_short batch_armed arm_end reset_write)
+tests=(reset_first reset_short batch_armed arm_end reset_write reset_access)
 
 give_up() {
   echo "$1"
@@ -49,7 +49,7 @@ fi
 # settings of each run, a comma between plusargs; - runs the defaults
 settings() {
   case "$1" in
-    reset_write) echo "period_ns=0.941 period_ns=0.881 period_ns=0.941,hclk_ns=2.9" ;;
+    reset_write|reset_access) echo "period_ns=0.941 period_ns=0.881 period_ns=0.941,hclk_ns=2.9" ;;
     *) echo "-" ;;
   esac
 }

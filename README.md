@@ -268,7 +268,7 @@ and pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make signoff` | both levels rebuilt to GDS, both whole sign-off runs and every own check below; one line a step in `build/signoff_all/summary.txt` |
 | `make signoff GRADE=g1134` | the same for the 881 ps grade, in `build/g1134/`, with `signoff/nne_slice_g1134.toml` and `signoff/nne_cluster_g1134.toml`; every target below takes `GRADE` |
 | `make slice-stage-table STAGE=routed` | the worst setup path into each pipeline stage, the hold from `sum1_q`, the SLVT share and the clock latency of a placed, tree or routed level (`STAGE=placed`, `cts` or `routed`; `cluster-stage-table` for the top) |
-| `make repairs` | the repair bench in Verilator (`tb/nne_repair_tb.sv`): the first word and chain message after a core reset, short resets in traffic with every stage loaded, BATCH written while a batch is armed, ARM at the end of a batch |
+| `make repairs` | the repair bench in Verilator (`tb/nne_repair_tb.sv`): the first word and chain message after a core reset, short resets in traffic with every stage loaded, BATCH written while a batch is armed, ARM at the end of a batch, and short resets swept over a register write |
 | `make ahb-flag` | the Icarus check of the AHB half at a core reset 10 ps before an `hclk` edge, with every flop whose value at that edge depends on the flag set to either value |
 | `bash tests/run_lane_chain.sh` | a leader and three followers of the RTL in Verilator with registers added on the weight chain, programmed by the swap-delay rule of the integration notes; one run with a wrong delay must fail |
 | `make flat-timing` | the whole cluster timed flat in OpenSTA from both levels' final netlists and parasitics, one session per mode and corner; fails on any unconstrained endpoint or unclocked register |
