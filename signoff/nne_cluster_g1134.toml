@@ -126,3 +126,11 @@ reason = "held by the core half while its acknowledge is high, and taken by the 
 [[goal]]
 figure = "period_ns"
 max = 0.881
+
+# the repair bench drives the same top from its pins; sign-off counts it for
+# coverage and mutants, though not at a release
+[[extra_bench]]
+top = "nne_repair_tb"
+files = ["tb/ahb_master.sv", "tb/nne_repair_tb.sv"]
+plusargs = ["+test=reset_first", "+test=reset_short", "+test=batch_armed", "+test=arm_end",
+            "+test=reset_write", "+test=reset_access", "+test=reset_release"]

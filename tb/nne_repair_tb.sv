@@ -1123,6 +1123,180 @@ module nne_repair_tb;
                    open_refused + open_accepted, open_refused, open_accepted, open_cases));
   endtask
 
+  // transfers at a core reset release
+  // core_rst_n is held low for ten hclk cycles and rises at an offset swept over
+  // the cycle after hclk edge e; a write of SWAP_DELAY 1 or a read of ID then has
+  // its address phase taken at edge e+1, e+2 or e+5
+  localparam int RELEASES = 12;
+  localparam realtime RELEASE_FROM_NS = 0.2;
+  localparam realtime RELEASE_TO_NS = 2.3;
+  localparam int HELD_CYCLES = 10;
+  localparam int SETTLE_CYCLES = 16;
+
+  int    release_refused = 0;
+  int    release_accepted = 0;
+  string release_open = "";
+
+  task automatic release_case(input int mode, input realtime offset, input int taken, input bit write,
+                              output bit stuck);
+    realtime fall;
+    realtime edge_e;
+    realtime rise;
+    logic [31:0] carried;
+    logic [31:0] value;
+    longint at;
+    int id;
+    int waited;
+    int last_edge;
+    bit refused;
+    string kind;
+    string shown;
+    string answer;
+    string what;
+
+    stuck = 0;
+    carried = {28'h4E4E000, 4'(hidden)};
+    kind = "read of ID";
+    shown = "data";
+    if (write) begin
+      carried = 32'd1;
+      kind = "write of SWAP_DELAY 1";
+      shown = "SWAP_DELAY reads";
+    end
+
+    // long reset
+    @(posedge hclk);
+    fall = $realtime + 0.4;
+    while (near_edge(fall, core_edge, $realtime)) fall += 0.005;
+    #(fall - $realtime);
+    mark = cycle + 1;
+    core_rst_n = 0;
+    hclk_cycles(HELD_CYCLES);
+
+    // release and transfer
+    // the transfer is issued just after edge e+taken-2, so the master drives its
+    // address phase from edge e+taken-1; with taken 1 that is before the rise
+    edge_e = $realtime + 2 * hclk_period;
+    rise = edge_e + offset;
+    while (near_edge(rise, core_edge, edge_e)) rise += 0.005;
+    fork
+      begin
+        #(rise - $realtime);
+        core_rst_n = 1;
+      end
+      begin
+        hclk_cycles(taken - 1);
+        if (write) begin
+          issue_write(SWAP_DELAY, 1, id, at);
+        end else begin
+          @(posedge hclk);
+          #0.05;
+          master.issue_raw(ID, 1'b0, 32'h0, 3'd2, 2'b10, 1'b1, 0, id);
+        end
+      end
+    join
+
+    // end of the transfer
+    waited = 0;
+    while (!master.done[id] && !master.aborted[id] && waited < HANG_CYCLES) begin
+      @(posedge hclk);
+      waited++;
+    end
+    what = $sformatf("test_mode %0d, core_rst_n rising %0.3f ns after hclk edge e, %s taken at edge e+%0d",
+                     mode, rise - edge_e, kind, taken);
+    if (!master.done[id] && !master.aborted[id]) begin
+      fail($sformatf("%s: no answer %0d hclk cycles after the release", what, HANG_CYCLES));
+      stuck = 1;
+      return;
+    end
+    if (master.aborted[id]) begin
+      fail($sformatf("%s: answered nothing", what));
+      return;
+    end
+    if (!master.accept_time.exists(id) || master.accept_time[id] < edge_e + (taken - 0.5) * hclk_period
+        || master.accept_time[id] > edge_e + (taken + 0.5) * hclk_period) begin
+      fail($sformatf("internal: %s, the address phase was not taken at that edge", what));
+      return;
+    end
+    last_edge = last_edge_of(id, master.accept_time[id]);
+    refused = master.resp[id];
+    if (refused) begin
+      answer = "ERROR";
+      release_refused++;
+    end else begin
+      answer = "OKAY";
+      release_accepted++;
+    end
+
+    // outcome
+    hclk_cycles(SETTLE_CYCLES);
+    if (write) ahb_read(SWAP_DELAY, value, what);
+    else value = master.rdata[id];
+    what = $sformatf("%s: %s ending in cycle e+%0d, %s %08h", what, answer, taken + last_edge, shown, value);
+
+    // with test_mode 1 the address phase of a transfer taken at e+1 begins before
+    // the rise, so either answer is allowed, but the transfer must be carried out
+    // exactly when it ends with OKAY
+    if (mode == 1 && taken == 1) begin
+      release_open = {release_open, $sformatf(" %0.3f:%s", rise - edge_e, answer)};
+      if (refused && value != 0)
+        fail($sformatf("%s, expected 0 after ERROR", what));
+      else if (!refused && value != carried)
+        fail($sformatf("%s, expected %08h after OKAY", what, carried));
+      else
+        note($sformatf("%s, either answer allowed", what));
+      return;
+    end
+
+    // expected answers
+    if (mode == 0 && taken <= 2) begin
+      if (!refused || last_edge != 1 || value != 0)
+        fail($sformatf("%s, expected ERROR ending in cycle e+%0d, the second of the data phase, and 0",
+                       what, taken + 1));
+      else
+        note(what);
+    end else begin
+      if (refused || value != carried)
+        fail($sformatf("%s, expected OKAY and %08h", what, carried));
+      else
+        note(what);
+    end
+  endtask
+
+  task automatic test_reset_release();
+    int takes [3] = '{1, 2, 5};
+    realtime offset;
+    bit stuck;
+
+    bring_up();
+    recover();
+    mark_name = "r";
+    note($sformatf("hclk period %0.3f ns, releases from %0.3f to %0.3f ns after edge e",
+                   hclk_period, RELEASE_FROM_NS, RELEASE_TO_NS));
+
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      hclk_cycles(4);
+      for (int k = 0; k < RELEASES; k++) begin
+        offset = RELEASE_FROM_NS + (RELEASE_TO_NS - RELEASE_FROM_NS) * k / (RELEASES - 1);
+        foreach (takes[t]) begin
+          for (int write = 1; write >= 0; write--) begin
+            release_case(mode, offset, takes[t], 1'(write), stuck);
+            if (stuck) begin
+              test_mode = 0;
+              return;
+            end
+          end
+        end
+      end
+      recover();
+    end
+    test_mode = 0;
+
+    note($sformatf("%0d transfers ended with ERROR and %0d with OKAY", release_refused, release_accepted));
+    note($sformatf("test_mode 1, taken at e+1, rise and answer:%s", release_open));
+  endtask
+
   // watchdog and test selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) fail("no +test given");
@@ -1141,6 +1315,7 @@ module nne_repair_tb;
       "arm_end":     test_arm_end();
       "reset_write": test_reset_write();
       "reset_access": test_reset_access();
+      "reset_release": test_reset_release();
       default: fail({"unknown test ", test_name});
     endcase
     core_cycles(LATENCY + 4);

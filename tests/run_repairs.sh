@@ -15,7 +15,7 @@ rtl=rtl
 [ $# -ge 1 ] && rtl=$(absolute "$1")
 out=build/ownchecks/repairs
 [ $# -ge 2 ] && out=$(absolute "$2")
-tests=(reset_first reset_short batch_armed arm_end reset_write reset_access)
+tests=(reset_first reset_short batch_armed arm_end reset_write reset_access reset_release)
 
 give_up() {
   echo "$1"
