@@ -109,8 +109,8 @@ reason = "the asynchronous core reset pin: it clears the core's reset synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req", "u_regs.ack", "u_ahb.u_core_reset_flag.stage"]
-reason = "the request and acknowledge of the four-phase handshake between the AHB half and the core half, and the AHB half's core-reset flag, which the core half reads before it takes a request after a reset"
+from = ["u_ahb.req", "u_regs.ack", "ahb_core_ready"]
+reason = "the request and acknowledge of the four-phase handshake between the AHB half and the core half, and the AHB half's core-reset flag (its last flop, named after the top net ahb_core_ready), which the core half reads before it takes a request after a reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -14,7 +14,8 @@ set_max_delay $grade_period -ignore_clock_latency -from $request -to [get_clocks
 set_false_path -hold -from $request -to [get_clocks core_clk]
 
 # the AHB half's core-reset flag enters the core through a two-flop synchronizer
-set reset_flag [get_cells {u_ahb.u_core_reset_flag.stage*}]
+# synthesis names the flag's last flop after the top net that carries it
+set reset_flag [get_cells {ahb_core_ready$*}]
 set_max_delay $grade_period -ignore_clock_latency -from $reset_flag -to [get_clocks core_clk]
 set_false_path -hold -from $reset_flag -to [get_clocks core_clk]
 
