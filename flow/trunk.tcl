@@ -710,8 +710,9 @@ foreach net [$block getNets] {
     }
 }
 
-# Nets that found no stack in an earlier session of the stage are laid first,
-# before a neighbouring pin's stack can take their room.
+# Nets that found no stack or no free backbone in an earlier session of the
+# stage are laid first, before a neighbouring pin's stack or another net's tree
+# can take their room.
 set first {}
 if {[file exists $out/trunk_first.txt]} {
     set channel [open $out/trunk_first.txt r]
@@ -893,6 +894,7 @@ foreach net $order {
     set relaxed 0
     if {![llength $best]} {
         lappend failed "$name: no free backbone on either layer"
+        lappend unstacked $name
         continue
     }
 
