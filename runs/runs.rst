@@ -511,6 +511,72 @@ tree and routing exist, so those columns read "not run".
      - 0 (routing; DRC default draw)
      - slice 25,962 synthesized and 31,267 placed cells; top 10,719 and 14,122
      - `Release 1.3`_
+   * - M23
+     - a8893bc
+     - both
+     - g1063, clean clone: slice built as in release 1.3; the top stopped at global route (setup -21.8 ps, hold -108.9 ps) on the new crossing, whose constraint missed the flop ``ahb_core_ready``
+     - top -21.8 (global route)
+     - not read
+     - top -108.9 (global route)
+     - not read
+     - not run
+     - top 10,710 synthesized cells
+     - `Release 1.4`_
+   * - G13
+     - a8893bc
+     - both
+     - g1134 beside M23: stopped in the top's first trunk session when the constraint changed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - `Release 1.4`_
+   * - M24
+     - aa868c0
+     - both
+     - g1063, new clean clone: the top's trunk stage ended with an error, ``clknet_2_3_0_core_clk_regs`` with no free backbone and two pins with no stack
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - `Release 1.4`_
+   * - G14
+     - aa868c0
+     - both
+     - g1134 beside M24: the top's trunk laid in one session; stopped in routing when the trunk script changed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `Release 1.4`_
+   * - M25
+     - 5af6826
+     - both
+     - g1063, new clean clone: slice SIGNOFF PASS with ``--release`` (29 passed); the top's trunk, tried first on M24's equal database, still finds no free backbone for ``clknet_2_3_0_core_clk_regs`` in its second session; stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - `Release 1.4`_
+   * - G15
+     - 5af6826
+     - both
+     - g1134 beside M25: slice SIGNOFF PASS with ``--release`` (29 passed); the top reached global route (setup +12.6 ps, hold +11.6 ps) and stopped in the leaf route with one pin of another net under a leaf wire (``_13236_/Y``)
+     - top +12.6 (global route)
+     - 0
+     - top +11.6 (global route)
+     - not read
+     - not run
+     - not read
+     - `Release 1.4`_
 
 .. _Sizing: 2026-12-20-sizing.rst
 .. _Grade g1134: 2026-12-21-grade-g1134.rst
@@ -525,6 +591,7 @@ tree and routing exist, so those columns read "not run".
 .. _Release 1.0: 2026-12-21-release-1.0.rst
 .. _Release 1.2: 2026-12-22-release-1.2.rst
 .. _Release 1.3: 2026-12-23-release-1.3.rst
+.. _Release 1.4: 2026-12-23-release-1.4.rst
 
 Report excerpts and layout pictures of run M10 (Release 1.0, the same pictures as
 M9 and M13) are in ``runs/reports/`` and ``runs/img/`` (placement, clock tree and

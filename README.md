@@ -23,70 +23,45 @@ has the same floorplan, is in [Status](#status).
 
 ## Status
 
-**Release 1.3 is commit 5f5a10a**: runs M22 (g1063) and G12 (g1134), recorded in
-`runs/2026-12-23-release-1.3.rst`. It repairs five faults of release 1.2's RTL
-(below), at the top level only, and lays both grades out again. The figures here
-are from those runs unless a row names another. Both runs were built from one
-clean clone of commit a01c52f, with `build/` empty; commit 5f5a10a adds only the
-records, among them the `--record` rows of both tops, and the `--release` runs
-were made at 5f5a10a on that build.
+**The last signed-off layout is release 1.3 (commit 5f5a10a, runs M22 and G12).**
+The RTL, constraints, tests and documents of release 1.4 have landed after it,
+but its layout is open: runs M25 (g1063) and G15 (g1134), from a clean clone of
+commit 5af6826, each stopped in a step of the top's flow
+(`runs/2026-12-23-release-1.4.rst`). g1063's top finds no free backbone for the
+trunk net `clknet_2_3_0_core_clk_regs`, and g1134's top, which met timing at
+global route (setup +12.6 ps, hold +11.6 ps), leaves one pin of another net under
+a leaf wire. Every layout figure below is release 1.3's, of the RTL before the
+change, and names its run. Release 1.3's layout does not have the repair, so it
+answers ERROR to a write that it then carries out after a short core reset.
 
-| configuration | `make signoff` (commit a01c52f) | `--record` | `--release` |
-|---|---|---|---|
-| `nne_slice` (g1063) | SIGNOFF PASS, 29 passed | rows unchanged | SIGNOFF PASS, 29 passed (at a01c52f, whose slice rows are those of 5f5a10a) |
-| `nne_cluster` (g1063) | SIGNOFF FAIL on `record` alone: excepted endpoints 3000 against 2948 recorded in release 1.2; 29 passed | SIGNOFF PASS, rows in `runs/signoff.csv` | SIGNOFF PASS, 30 passed |
-| `nne_slice_g1134` | SIGNOFF PASS, 29 passed | rows unchanged | SIGNOFF PASS, 29 passed (at a01c52f, as above) |
-| `nne_cluster_g1134` | SIGNOFF FAIL on `record` alone, as for g1063; 29 passed | SIGNOFF PASS, rows in `runs/signoff.csv` | SIGNOFF PASS, 30 passed |
-
-- Every other step of `make signoff` passed for both grades (12 of 13 steps, the
-  top's sign-off being the thirteenth): the build with its package check and fault
-  test, flat timing, the level report, both trunk reports, scan shift of every
-  chain and the four-state run (`runs/reports/rel13/m22_make_signoff.txt`,
-  `g12_make_signoff.txt`).
-- The slices' RTL and flow inputs are release 1.2's,
-  and their sign-off figures and routed pictures equal M19's and G10's.
-- DRC: the default draw passed at both levels of both grades. Seeds 2 to 15 were
-  not drawn in this release; release 1.2's coverage (80 of 88 slice and 321 or 322
-  of 384 top windows) was on its own layouts and says nothing of the new tops.
-- CI (`bash .ci/run`, the test command) runs the repair bench and the flag check.
-
-What changed in release 1.3, and why (`runs/2026-12-23-release-1.3.rst`):
-
-- The slices take the core synchronizer's output and register it once at their
-  edge, so they leave reset one edge after the top, as their first stage follows
-  the top's. Before, they left it two edges later, and the first word after every
-  reset was lost. The top's soft output is held for the eleven cycles after reset
-  ends, because the stages without reset still carry values from before it.
-- `BATCH` is copied at every arm, and the copy drives the slices and the merge, so
-  a `BATCH` write while a batch is armed governs the next batch. Before, the batch
-  could run past its end, never complete, or lose its DONE bits.
-- `STATUS.ARMED` ignores the done bits for the two cycles in which they still
-  belong to the batch before an arm.
-- The AHB half's core-reset flag comes from a catch flop and two plain `hclk`
-  flops (`nne_reset_flag`), so no state machine flop takes the asynchronous clear
-  as data. The flag clears one `hclk` edge later than before.
-- The engine's six invariants run again as immediate assertions in every RTL
-  simulation.
-- The repair bench and the flag check, in CI and as `make repairs` and
-  `make ahb-flag`, fail on commit c7cdd61 and pass on the repaired RTL.
-- The trunk stage passes over a tree that would leave a pin that failed in an
-  earlier session with no stack (run G11's top).
+Release 1.4 changes the top's RTL only, in the handshake between the AHB half and
+the core half. After a core reset the core half answers every request with the
+error flag until it has seen the AHB half's core-reset flag set and clear, through
+a synchronizer of its own, so a transfer that ends with ERROR because of a core
+reset is not carried out (the Crinoid-NNE interface, Crossing and resets, gives
+the rule and its one exception, a `u_weights` write made before the pin fell). The
+repair bench's runs `reset_write`, `reset_access` and `reset_release` sweep short
+and long core resets over register writes and reads; `reset_write` and
+`reset_access` fail on commit db61615 and pass now. The top's sign-off on the new
+RTL passed its design, bench, coverage and mutant checks (`--only
+design,bench,mutants,coverage`); nothing after synthesis has been judged.
 
 To rebuild, run `make signoff THREADS=8` and `make signoff GRADE=g1134 THREADS=8`
-in a clean clone. They may run side by side, but g1134's package check compares
+in a clean clone; at this commit both stop in the top's flow as above, after
+building both slices. They may run side by side, but g1134's package check compares
 its views with g1063's package, which the first writes about 40 minutes in, so
-g1063's build must reach its package first. Each builds both levels to GDS and
-its hand-off package with its check, and runs both sign-off runs and every own
-check. The `Use` table below lists the other targets.
+g1063's build must reach its package first. The `Use` table below lists the other
+targets.
 
-![nne_cluster of grade g1063 after routing, run M22](runs/img/rel13/m22_nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, run M22 (release 1.3)](runs/img/rel13/m22_nne_cluster_route.png)
 
-![nne_cluster of grade g1134 after routing, run G12](runs/img/rel13/g12_nne_cluster_route.png)
+![nne_cluster of grade g1134 after routing, run G12 (release 1.3)](runs/img/rel13/g12_nne_cluster_route.png)
 
 ## Targets and results
 
-Every figure below names the run that made it. M22 and G12 are release 1.3's
-build (commit a01c52f). Their slices are release 1.2's (runs M19 and G10) with the
+Every figure below names the run that made it, and every one is of release 1.3's
+RTL: M22 and G12 are release 1.3's build (commit a01c52f), and release 1.4's top
+is not laid out yet. Their slices are release 1.2's (runs M19 and G10) with the
 same sign-off figures, so slice rows read M19 or G10 as before. Top rows that
 still name M19 or G10 were not read again from M22 or G12. Figures of paths through the SRAMs rest
 on their typical-only timing views and are estimates. Both grades are held to
@@ -173,9 +148,9 @@ each memory with the specification's 2 or 3 mW. The integration notes
 ## RTL freeze and outline
 
 The RTL was frozen at commit c769963. After the freeze an RTL change needs a
-reason from a report, a review or a failing test. Release 1.3 changed the top's
-RTL for five faults, each shown by a failing test (`runs/2026-12-23-release-1.3.rst`);
-the slice's RTL is unchanged since the freeze. Coverage of lines and branches runs
+reason from a report, a review or a failing test. Releases 1.3 and 1.4 changed
+the top's RTL, each change for a failing test of the repair bench (the run records
+give them); the slice's RTL is unchanged since the freeze. Coverage of lines and branches runs
 in CI at both levels.
 
 The outlines at the freeze, derived in `doc/plan.rst` (Sizes and margins), are
@@ -193,41 +168,52 @@ the integration notes (`doc/integration.rst`, with release 1.3's figures), the
 review table (`doc/design_review.rst`, with the speed grade's findings S1 to S7),
 the bit-exact reference model and its vectors (`model/`, `tests/cases/`), the
 whole RTL at full size, frozen, the testbench (twelve runs: the eleven locked
-runs and the stall run) and the lane bench of the weight chain, the constraints of
-both levels in all four modes with each grade's period, the flow of both levels
-from RTL to GDS with the clock trunks laid by script and the leaf wires kept off
-other pins' access, the hand-off views with their package check, flat timing, the
-trunk report, the level report, the release records, and CI.
+runs and the stall run), the repair bench (seven runs, counted by the tops'
+sign-off for coverage and mutants outside `--release`), the flag check, the lane
+bench of the weight chain, the constraints of both levels in all four modes with
+each grade's period, the flow of both levels from RTL to GDS with the clock trunks
+laid by script and the leaf wires kept off other pins' access, the hand-off views
+with their package check, flat timing, the trunk report, the level report, the
+release records, and CI.
 
-Closed for both grades in release 1.3: the five RTL repairs (core reset at the
-slices and the soft output after a reset, BATCH written while armed, ARMED at the
-end of a batch, the AHB half's core-reset flag, the engine's invariants), each
-with a test that fails on commit c7cdd61 and passes now; the documents' corrected
-statements of resets, BATCH, ARMED, the access bound, the swap window and
-automatic mode; and the layout of both grades again, with SIGNOFF PASS at both
-slices in `make signoff` and with `--release`, and at both tops with `--record`
-and `--release` (30 passed each, the lock compared).
+Closed in release 1.4, in RTL and tests only: a transfer that ends with ERROR
+because of a core reset is not carried out (one exception is listed below), shown
+by `reset_write` and `reset_access`, which fail on commit db61615 and pass now;
+and the top's sign-off checks that need no layout (design, bench, coverage and
+mutants, with no surviving mutant when the repair bench is counted).
 
-Closed for g1063: run M22, with the outline goals and the IR-drop sum per rail.
-
-Closed for g1134: run G12, timing at 881 ps at both levels and flat, the grade's
-period goal, the IR-drop sum per rail and the package check against g1063's views.
+Closed in release 1.3 and still standing for its layout (commit 5f5a10a): SIGNOFF
+PASS at both levels of both grades with `--release` (runs M22 and G12), the outline
+goals, timing at 881 ps at both levels and flat, the grade's period goal, the
+IR-drop sum per rail and the package check against g1063's views.
 
 Open, and weaknesses that stand without failing a check:
 
-- `make signoff` at commit a01c52f failed at both tops on the record check alone,
-  because the repair moved the count of excepted endpoints beyond 2% of release
-  1.2's row. The rows were recorded again from M22 and G12 (commit 5f5a10a), and
-  `--release` then passed; a whole `make signoff` at 5f5a10a was not run again.
+- Release 1.4's layout: g1063's top stops in its trunk stage
+  (`clknet_2_3_0_core_clk_regs`, no free backbone on either layer, also when laid
+  first) and g1134's top in its leaf route (`_13236_/Y` under a leaf wire of
+  `clknet_leaf_49_engine_clk`). Neither top is routed, and no sign-off of either
+  has run past synthesis. Its slices were built again and gave SIGNOFF PASS with
+  `--release` (29 passed each, figures equal to M19 and G10).
 - Hold margins are small at the fast corner, against 8 ps of hold uncertainty
   that every figure already includes: +2.3 ps at g1134's top on a scan path whose
   capture clock passes `clkbuf_4_6__f_engine_clk`, which the trunk stage moved
   2.8 um (G10: +4.2 ps), and +8.6 ps at g1063's top.
-- DRC seeds 2 to 15 were not drawn on the new tops, so only the default draw of
+- DRC seeds 2 to 15 were not drawn on release 1.3's tops, so only the default draw of
   sign-off's DRC windows was checked there.
-- The AHB half's core-reset flag now clears one `hclk` edge later (the third after
-  the rise, the fourth when the rise meets an edge), as the interface states; a
-  transfer in that window gets ERROR.
+- A `u_weights` write that the core has made when `core_rst_n` falls stays
+  written, since the memories are not reset, while its transfer can still end
+  with ERROR. No handshake can close this for an asynchronous reset; the
+  interface states it as the rule's exception. No test covers it.
+- The rule rests on `hclk` being slower than `core_clk`, as in every functional
+  mode. With `test_mode` 1 both halves sample `core_rst_n` at their own edges, so
+  a pulse that only an `hclk` edge sees ends a waiting transfer with ERROR while
+  the core carries it out; the plan requires the reset to be held across an edge
+  of each clock in test mode. No test covers `test_mode` 1 with short pulses.
+- The repair bench can only show a register write carried out after a reset (a
+  read of 1): a read of 0 cannot tell a refused write from one carried out before
+  the reset, which the reset clears. In `reset_access`, 16 to 19 cases a setting
+  may end with OKAY or ERROR by the interface, and are listed, not judged.
 - The SRAM macros have typical views only and no layout in the kit, so they stream
   as outlines, every path through them is an estimate, and the power and IR-drop
   figures take their power from the specification. The integration notes say
@@ -268,7 +254,7 @@ and pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make signoff` | both levels rebuilt to GDS, both whole sign-off runs and every own check below; one line a step in `build/signoff_all/summary.txt` |
 | `make signoff GRADE=g1134` | the same for the 881 ps grade, in `build/g1134/`, with `signoff/nne_slice_g1134.toml` and `signoff/nne_cluster_g1134.toml`; every target below takes `GRADE` |
 | `make slice-stage-table STAGE=routed` | the worst setup path into each pipeline stage, the hold from `sum1_q`, the SLVT share and the clock latency of a placed, tree or routed level (`STAGE=placed`, `cts` or `routed`; `cluster-stage-table` for the top) |
-| `make repairs` | the repair bench in Verilator (`tb/nne_repair_tb.sv`): the first word and chain message after a core reset, short resets in traffic with every stage loaded, BATCH written while a batch is armed, ARM at the end of a batch, and short resets swept over a register write |
+| `make repairs` | the repair bench in Verilator (`tb/nne_repair_tb.sv`): the first word and chain message after a core reset, short resets in traffic with every stage loaded, BATCH written while a batch is armed, ARM at the end of a batch, short resets swept over a register write, and transfers just after a core reset ends |
 | `make ahb-flag` | the Icarus check of the AHB half at a core reset 10 ps before an `hclk` edge, with every flop whose value at that edge depends on the flag set to either value |
 | `bash tests/run_lane_chain.sh` | a leader and three followers of the RTL in Verilator with registers added on the weight chain, programmed by the swap-delay rule of the integration notes; one run with a wrong delay must fail |
 | `make flat-timing` | the whole cluster timed flat in OpenSTA from both levels' final netlists and parasitics, one session per mode and corner; fails on any unconstrained endpoint or unclocked register |
