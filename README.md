@@ -44,7 +44,9 @@ repair bench's runs `reset_write`, `reset_access` and `reset_release` sweep shor
 and long core resets over register writes and reads; `reset_write` and
 `reset_access` fail on commit db61615 and pass now. The top's sign-off on the new
 RTL passed its design, bench, coverage and mutant checks (`--only
-design,bench,mutants,coverage`); nothing after synthesis has been judged.
+design,bench,mutants,coverage`); nothing of the new top after synthesis has been
+judged. The trunk stage now also gives a net that found no free backbone a further
+session, laid first, which was not enough for g1063's top.
 
 To rebuild, run `make signoff THREADS=8` and `make signoff GRADE=g1134 THREADS=8`
 in a clean clone; at this commit both stop in the top's flow as above, after
