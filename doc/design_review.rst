@@ -54,9 +54,12 @@ First review
      - Status bit ``BUSY``. While it is set, AHB writes to ``u_weights``, the
        tables, the shadow parameters, ``BATCH``, ``STEP``, ``TARGET``, ``CTRL``
        and ``ARM`` get ERROR. An AHB read takes the ``u_weights`` port for one
-       cycle and the engine stalls.
+       cycle and the engine stalls. An arm on its way to the slices holds the
+       automatic start and refuses ``START`` until the done bits show it.
      - bench run ``update`` (each of those writes during an update, with the
-       update unchanged against the model)
+       update unchanged against the model); repair bench run ``arm_batch_end``
+       (an ``ARM`` swept over the word that completes a batch in automatic
+       mode, each update against the model)
    * - R4
      - The engine's clock gate was enabled by ``LEADER``, which resets to 0, so the
        gate closed on the first edge of reset and the engine kept its power-up

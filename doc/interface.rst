@@ -302,6 +302,10 @@ slices record the same words.
 
 Capture writes and engine reads never meet on a memory: arming is refused while
 the engine is busy, and the engine starts only when all four slices are done.
+For the engine's automatic start and for the rule of ``COMMAND.START``, every
+slice is not done from the edge at which an arm is carried out, and the engine
+never leaves idle at that edge. An arm taken with OKAY is therefore followed by
+an update of its own batch, whole, and never of the batch that it discards.
 
 Weight update
 =============

@@ -437,6 +437,14 @@ the north end of the spine to the ``wchain_out`` register at the south end in on
 cycle, about 155 um with four repeaters and the leader's select, which comes to
 about 350 ps.
 
+An arm reaches the top's done register three cycles after its pulse, through
+the slice's input register and the capture logic, and until then the done bits
+still show the batch that the arm discards. The register block therefore holds
+the engine's automatic start, and refuses ``START``, from the cycle in which an
+arm is issued until the done bits show it, and also holds the automatic start in
+the execute cycle of an ``ARM`` write, so that an arm and an engine start never
+act at one edge.
+
 Clocking
 ========
 

@@ -65,6 +65,7 @@ module nne_cluster (
   logic [5:0]             target;
   logic                   start;
   logic                   cap_arm;
+  logic                   arm_hold;
   logic                   swap_command;
   logic                   cfg_valid;
   logic [7:0]             cfg_addr;
@@ -356,6 +357,7 @@ module nne_cluster (
     .cfg_thresh    (cfg_thresh),
     .target        (target),
     .start         (start),
+    .arm_hold      (arm_hold),
     .cap_arm       (cap_arm),
     .swap_command  (swap_command)
   );
@@ -417,6 +419,7 @@ module nne_cluster (
     .clk           (engine_clk),
     .rst_n         (core_reset_n),
     .start         (start),
+    .arm_hold      (arm_hold),
     .auto_mode     (auto_mode),
     .batch         (cap_batch),
     .step          (step),

@@ -4,6 +4,7 @@ module nne_engine
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        arm_hold,
   input  logic        auto_mode,
   input  logic [5:0]  batch,
   input  logic [14:0] step,
@@ -820,11 +821,13 @@ module nne_engine
 
   // update control
   // in automatic mode an update starts when every slice is done with a batch
-  // armed after the last update began, which a done bit seen low proves
+  // armed after the last update began, which a done bit seen low proves; while
+  // an arm is on its way to the slices (arm_hold) the done bits still show the
+  // batch that the arm discards, so they decide nothing
   logic fresh_batch_q;
   logic auto_go;
 
-  assign auto_go      = auto_mode && fresh_batch_q && (slices_done == 4'hF);
+  assign auto_go      = auto_mode && fresh_batch_q && !arm_hold && (slices_done == 4'hF);
   assign start_update = (state_q == IDLE) && (start || auto_go);
 
   always_ff @(posedge clk) begin

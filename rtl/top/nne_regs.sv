@@ -40,6 +40,7 @@ module nne_regs
   output logic [41:0] cfg_thresh,
   output logic [5:0]  target,
   output logic        start,
+  output logic        arm_hold,
   output logic        cap_arm,
   output logic        swap_command
 );
@@ -120,6 +121,8 @@ module nne_regs
   logic                  chain_drop_flag;
   logic                  arm_issue;
   logic [1:0]            arm_flight;
+  logic                  arm_exec;
+  logic                  arm_on_way;
   logic                  armed;
   logic                  done_all;
 
@@ -267,13 +270,15 @@ module nne_regs
 
   // command bits act in the order arm, start, swap, and arm with start or
   // start with swap is refused because an arm clears the done bits and a
-  // start makes the engine busy
+  // start makes the engine busy; a start is also refused while an arm is on
+  // its way to the slices, since the done bits then still show the batch
+  // that the arm discards
   always_comb begin
     command_error = 1'b0;
     if (access_wdata[0] && busy) begin
       command_error = 1'b1;
     end
-    if (access_wdata[1] && (busy || !leader || slices_done != 4'hF || access_wdata[0])) begin
+    if (access_wdata[1] && (busy || !leader || slices_done != 4'hF || access_wdata[0] || arm_on_way)) begin
       command_error = 1'b1;
     end
     if (access_wdata[2] && (busy || swap_pending || access_wdata[1])) begin
@@ -463,6 +468,17 @@ module nne_regs
 
   // status flags
   assign done_all = &slices_done;
+
+  // an arm is on its way from the cycle it is issued until the done bits show
+  // it: engine_arm (a software arm is issued in its execute cycle), then
+  // cap_arm and arm_flight for the three stages to the done bits (slice input
+  // register, capture, cap_done_q).
+  // arm_hold adds an ARM in its execute cycle, so that the engine's automatic
+  // start never acts at the edge at which an ARM is carried out; an ARM seen
+  // there is refused only when the engine is already busy.
+  assign arm_on_way = engine_arm || cap_arm || arm_flight != 2'b00;
+  assign arm_exec = state == EXEC && access_write && sel_reg[REG_COMMAND] && access_wdata[0];
+  assign arm_hold = arm_on_way || arm_exec;
 
   // the done bits first show an arm three cycles after cap_arm (slice input
   // register, capture, cap_done_q), so until then they belong to the batch before
