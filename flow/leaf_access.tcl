@@ -3,7 +3,9 @@
 # size. That area is the pin's access, and a leaf wire must keep M2 spacing
 # from it: the detailed router lands a pin's via on a FIXED leaf wire without
 # a marker (run G4's shorts), and the leaf route sees none of those pins.
-proc pin_access_areas {skip_nets} {
+# Pins in grown get areas wider by the M2 margins, for a leaf route that has
+# already passed too close to them once.
+proc pin_access_areas {skip_nets {grown {}}} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set via ""
@@ -58,8 +60,14 @@ proc pin_access_areas {skip_nets} {
                         lappend zones $zone
                         continue
                     }
-                    set pieces [list [list [expr {[$box xMin] - $grow_x}] [expr {[$box yMin] - $grow_y}] \
-                        [expr {[$box xMax] + $grow_x}] [expr {[$box yMax] + $grow_y}]]]
+                    set wider_x $grow_x
+                    set wider_y $grow_y
+                    if {[dict exists $grown $pin]} {
+                        incr wider_x $margin_x
+                        incr wider_y $margin_y
+                    }
+                    set pieces [list [list [expr {[$box xMin] - $wider_x}] [expr {[$box yMin] - $wider_y}] \
+                        [expr {[$box xMax] + $wider_x}] [expr {[$box yMax] + $wider_y}]]]
                     lassign [lindex $pieces 0] x1 y1 x2 y2
                     set near {}
                     for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
@@ -195,8 +203,9 @@ proc leaf_metal {pieces} {
     return $metal
 }
 
-# count, report and stop on any pin whose access a leaf wire takes
-proc check_leaf_access {areas pieces report} {
+# count, report and stop on any pin whose access a leaf wire takes; with
+# retry, return the pins instead of stopping
+proc check_leaf_access {areas pieces report {retry 0}} {
     set conflicts [leaf_access_conflicts $areas [leaf_metal $pieces]]
     set channel [open $report w]
     puts $channel "pins of other nets with access under leaf wires: [dict size $conflicts] of [llength [lsort -unique [lmap area $areas {lindex $area 0}]]]"
@@ -208,6 +217,9 @@ proc check_leaf_access {areas pieces report} {
     }
     close $channel
     puts "leaf access: [dict size $conflicts] pins of other nets with access under leaf wires ($report)"
+    if {$retry} {
+        return [dict keys $conflicts]
+    }
     if {[dict size $conflicts]} {
         error "leaf access: [dict size $conflicts] pins of other nets have their access under leaf wires, see $report"
     }

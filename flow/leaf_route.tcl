@@ -25,6 +25,14 @@ proc is_leaf {net} {
 
 # access areas of the other nets' pins, taken while those nets are here
 source flow/leaf_access.tcl
+set grown [dict create]
+if {[file exists $out/leaf_grown.txt]} {
+    set channel [open $out/leaf_grown.txt r]
+    foreach pin [read -nonewline $channel] {
+        dict set grown $pin 1
+    }
+    close $channel
+}
 set leaves {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
@@ -40,6 +48,7 @@ foreach name $leaves {
     dict set leaf_set $name 1
 }
 set access_areas [pin_access_areas $leaf_set]
+set blocked_areas [expr {[dict size $grown] ? [pin_access_areas $leaf_set $grown] : $access_areas}]
 
 # other nets leave this session, dont_touch or not
 foreach inst [$block getInsts] {
@@ -58,11 +67,11 @@ puts "leaf route: [llength $leaves] leaf nets routed alone on M2 to M4"
 # Their pins' access areas block M2, so that the router keeps the leaves at
 # M2 spacing from every via that the main route may land on those pins.
 set m2 [[[ord::get_db] getTech] findLayer M2]
-foreach area $access_areas {
+foreach area $blocked_areas {
     lassign $area pin x1 y1 x2 y2
     odb::dbObstruction_create $block $m2 $x1 $y1 $x2 $y2
 }
-puts "leaf route: [llength $access_areas] pin access areas of other nets block M2"
+puts "leaf route: [llength $blocked_areas] pin access areas of other nets block M2, [dict size $grown] of the pins' areas grown"
 
 set_routing_layers -signal M2-M4 -clock M2-M4
 global_route -verbose
@@ -168,8 +177,27 @@ foreach name $leaves {
 }
 puts "leaf route: $patches patches kept with the leaf wires"
 
+# The router keeps only M2's plain spacing from an obstruction, so a leaf can
+# still pass within the end-of-line margin of a pin's area. Such pins get
+# areas grown by the margins, and the leaves are routed again in a new session.
 file mkdir $out/reports
-check_leaf_access $access_areas $pieces $out/reports/leaf_access.txt
+set crowded [check_leaf_access $access_areas $pieces $out/reports/leaf_access.txt 1]
+if {[llength $crowded]} {
+    set again {}
+    foreach pin $crowded {
+        if {![dict exists $grown $pin]} {
+            lappend again $pin
+        }
+    }
+    if {![llength $again]} {
+        error "leaf route: [llength $crowded] pins of other nets have their access under leaf wires with their areas grown"
+    }
+    set channel [open $out/leaf_grown.txt w]
+    puts $channel [lsort -unique [concat [dict keys $grown] $crowded]]
+    close $channel
+    puts "leaf route: [llength $again] pins get grown areas in the next session"
+    exit 3
+}
 set channel [open $out/leaf_wires.txt w]
 dict for {name list} $pieces {
     foreach piece $list {

@@ -87,7 +87,7 @@ if {$setup < -0.05 * $period || $hold < -10} {
 }
 
 source flow/trunk_fix.tcl
-exec openroad -no_init -exit flow/leaf_route.tcl > $out/logs/leaf_route.log 2>@1
+route_leaf_nets
 fix_leaf_nets $out/leaf_wires.txt $reports/leaf_access_route.txt
 fix_clock_trunks
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1

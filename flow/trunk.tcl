@@ -434,13 +434,16 @@ proc pin_stacks {kind object net} {
 # A tree cell whose trunk pin has no free stack, under a crossing of supply
 # straps for example, moves along its row to the nearest free sites where the
 # pin has one. Steps of two sites keep the access points on the M1 tracks.
-proc shift_for_stack {iterm net {together 0}} {
+# With away, a list of x coordinates and a distance, the pin also ends at
+# least that far from each of them.
+proc shift_for_stack {iterm net {together 0} {away {}}} {
     global block dbu
     set inst [$iterm getInst]
     if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         return 0
     }
     lassign [$inst getLocation] x y
+    lassign [$iterm getAvgXY] valid pin_x pin_y
     set box [$inst getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
     set row_box ""
@@ -493,6 +496,16 @@ proc shift_for_stack {iterm net {together 0}} {
                 }
             }
             if {!$free} continue
+            if {[llength $away]} {
+                lassign $away others distance
+                foreach other $others {
+                    if {abs($pin_x + $nx - $x - $other) < $distance} {
+                        set free 0
+                        break
+                    }
+                }
+                if {!$free} continue
+            }
             $inst setLocation $nx $y
             if {$together ? [keep_cell_stacks $iterm $net] : [llength [pin_stacks iterm $iterm $net]]} {
                 puts "trunk: [$inst getName] moved [format %+.3f [expr {($nx - $x) / double($dbu)}]] um for a stack at its pin [[$iterm getMTerm] getName]"
@@ -531,6 +544,17 @@ proc length_of {steps} {
     return $total
 }
 
+# A pin whose every tooth is stopped only by the teeth that its own net has
+# already taken counts one tree stopped by its own net.
+proc own_net_stop {pin tried net} {
+    foreach steps $tried {
+        if {[steps_free $steps $net]} {
+            dict incr ::tooth_failures $pin
+            return
+        }
+    }
+}
+
 # Comb: a backbone on the upper layer across the pins, and a tooth on the
 # lower layer from each pin's stack to it.
 proc comb_on_upper {stacks net backbone} {
@@ -548,13 +572,17 @@ proc comb_on_upper {stacks net backbone} {
     set teeth {}
     set fixed_values {}
     set placed {}
+    set pin -1
     foreach choices $stacks {
+        incr pin
         set found 0
+        set tried {}
         foreach choice $choices {
             lassign $choice steps x y
             set fixed [fixed_of $x $y]
             set tooth [list [wire $::lower {*}[point $fixed [run_of $x $y]] {*}[point $fixed $backbone]] \
                 [list via $via {*}[point $fixed $backbone]]]
+            lappend tried [concat $steps $tooth]
             if {![steps_free [concat $steps $tooth] $net $placed]} continue
             lappend placed {*}[footprint [concat $steps $tooth]]
             lappend teeth [list [point $fixed $backbone] [concat $steps $tooth]]
@@ -563,6 +591,7 @@ proc comb_on_upper {stacks net backbone} {
             break
         }
         if {!$found} {
+            own_net_stop $pin $tried $net
             return {}
         }
     }
@@ -592,8 +621,11 @@ proc comb_on_lower {stacks net backbone} {
     set teeth {}
     set runs {}
     set placed {}
+    set pin -1
     foreach choices $stacks {
+        incr pin
         set found 0
+        set tried {}
         foreach choice $choices {
             lassign $choice steps x y
             set fixed [fixed_of $x $y]
@@ -602,6 +634,7 @@ proc comb_on_lower {stacks net backbone} {
                     [list via $via {*}[point $fixed $track]] \
                     [wire $::upper {*}[point $fixed $track] {*}[point $backbone $track]] \
                     [list via $via {*}[point $backbone $track]]]
+                lappend tried [concat $steps $tooth]
                 if {![steps_free [concat $steps $tooth] $net $placed]} continue
                 lappend placed {*}[footprint [concat $steps $tooth]]
                 lappend teeth [list [point $backbone $track] [concat $steps $tooth]]
@@ -612,6 +645,7 @@ proc comb_on_lower {stacks net backbone} {
             if {$found} break
         }
         if {!$found} {
+            own_net_stop $pin $tried $net
             return {}
         }
     }
@@ -706,6 +740,46 @@ foreach net [$block getNets] {
                 lassign [place_point [$other getInst] {*}[$point getPoint]] x y
                 steps_add [list [list via $first_via $x $y]] [[$other getNet] getName]
             }
+        }
+    }
+}
+
+# A net that found no free backbone in an earlier session names the pin at
+# which its own teeth stopped most trees. Such a pin is crowded by its own net,
+# as where two sinks stand at the same x in abutting rows, one of them
+# mirrored, and rise on the same tracks. The pin's cell moves along its row
+# until the pin stands 0.5 um from every other pin of the net within a micron
+# above or below it.
+set crowded_pins {}
+if {[file exists $out/trunk_crowded.txt]} {
+    set channel [open $out/trunk_crowded.txt r]
+    set crowded_pins [read -nonewline $channel]
+    close $channel
+}
+foreach pin $crowded_pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] valid pin_x pin_y
+    set others {}
+    foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        lassign [$other getAvgXY] valid other_x other_y
+        if {abs($other_y - $pin_y) <= $dbu} {
+            lappend others $other_x
+        }
+    }
+    if {![shift_for_stack $iterm [$net getName] 0 [list $others [expr {$dbu / 2}]]]} {
+        puts "trunk: $pin finds no free sites apart from its net's other pins"
+        continue
+    }
+    lappend moved $pin
+    foreach other [[$iterm getInst] getITerms] {
+        if {[$other getNet] eq "NULL" || ![is_trunk [$other getNet]]} continue
+        foreach point [$other getPrefAccessPoints] {
+            if {[[$point getLayer] getName] ne "M1"} continue
+            lassign [place_point [$other getInst] {*}[$point getPoint]] x y
+            steps_add [list [list via $first_via $x $y]] [[$other getNet] getName]
         }
     }
 }
@@ -864,6 +938,7 @@ foreach net $order {
     # failed pins, trees that leave such a pin a stack are tried first, and the
     # others only where there is none.
     set best {}
+    set tooth_failures [dict create]
     set guards [expr {[llength $earlier_pins] ? [guarded_stacks $name] : {}}]
     foreach guarded [expr {[llength $guards] ? {1 0} : {0}}] {
         foreach relaxed {0 1} {
@@ -893,7 +968,21 @@ foreach net $order {
     }
     set relaxed 0
     if {![llength $best]} {
-        lappend failed "$name: no free backbone on either layer"
+        set crowded ""
+        set most 0
+        dict for {pin count} $tooth_failures {
+            if {$count > $most && [lindex $pins $pin 0] eq "iterm"} {
+                set crowded [join [lrange [lindex $pins $pin] 1 end] /]
+                set most $count
+            }
+        }
+        if {$crowded ne ""} {
+            lappend failed "$name: no free backbone on either layer, $most trees stopped by its own net at $crowded"
+            lappend crowded_pins $crowded
+            lappend failed_pins $crowded
+        } else {
+            lappend failed "$name: no free backbone on either layer"
+        }
         lappend unstacked $name
         continue
     }
@@ -977,6 +1066,9 @@ if {[llength $failed]} {
         close $channel
         set channel [open $out/trunk_pins.txt w]
         puts $channel [lsort -unique $failed_pins]
+        close $channel
+        set channel [open $out/trunk_crowded.txt w]
+        puts $channel [lsort -unique $crowded_pins]
         close $channel
         puts "trunk: [join $unstacked {, }] go first in the next session"
         exit 3

@@ -100,6 +100,26 @@ proc trunk_rectangle {layer xa ya xb yb grow} {
 # The leaf nets routed alone by flow/leaf_route.tcl come back as FIXED wire,
 # all of them or those named: a piece of the layer's width as a centre line,
 # anything wider as a patch, and a via at the origin that its outline gives.
+# the leaf route, in sessions of its own until no pin of another net has
+# its access under a leaf wire
+proc route_leaf_nets {} {
+    file delete $::out/leaf_grown.txt
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set log $::out/logs/leaf_route.log
+        if {$attempt > 1} {
+            set log $::out/logs/leaf_route_$attempt.log
+        }
+        if {![catch {exec openroad -no_init -exit flow/leaf_route.tcl > $log 2>@1} message options]} {
+            return
+        }
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3} {
+            error "leaf route: $message, see $log"
+        }
+    }
+    error "leaf route: pins of other nets still under leaf wires after four sessions"
+}
+
 proc fix_leaf_nets {file report {only {}}} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
