@@ -5,6 +5,7 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 os.environ.setdefault("OMP_NUM_THREADS", "1")
 
 import argparse
+import copy
 import pathlib
 import sys
 import tempfile
@@ -37,7 +38,7 @@ STRESS_THRESH = [63, -64, 10, -10, 0, -64]
 STRESS_SHIFT = (5, 8, 4)
 STREAM_SEEDS = {"workload": 101, "update": 103, "update_full": 105, "post": 107, "swap": 109,
                 "update_stress": 111, "shifts": 113, "reload": 115, "ranges": 117, "tables": 119,
-                "blank": 121}
+                "blank": 121, "arm_batch": 123}
 
 # each round walks SHIFT1 through 0 to 15 with SHIFT2 and SHIFT3 at these offsets, which
 # were picked for H = 3 so that every shift amount changes some outputs where it can
@@ -68,6 +69,12 @@ UPDATES = {
     "update_stress": {"batch": 32, "decim": 2, "step": 4096, "target": 63, "words": 120,
                       "gaps": 0.3},
 }
+
+# an ARM around the eighth valid word of a batch armed before it: the first 7 valid words
+# come before a gap, and the stream goes on long enough for a new batch to start at any
+# word up to the 33rd after the eighth
+ARM_BATCH = {"batch": 8, "decim": 1, "step": 3000, "target": 20, "words": 48}
+ARM_BEFORE_GAP = 7
 
 
 class Script:
@@ -600,6 +607,89 @@ def swap_case(hidden, old, new, config):
     ], np.mean(np.any(before.y != after.y, axis=1))
 
 
+def arm_batch_case(hidden, masters, config):
+    settings = ARM_BATCH
+    batch = settings["batch"]
+    bank = np.zeros(nne.PARAMETERS, dtype=np.int64)
+    for index, master in masters.items():
+        bank[index] = nne.round_master(index, master)
+
+    cluster = nne.Cluster(hidden)
+    script = Script(cluster)
+    script.read(nne.ID)
+    script.write(nne.CTRL, 0)
+    script.write(nne.SWAP_DELAY, 0)
+    script.write(nne.BATCH, batch)
+    script.write(nne.DECIM, settings["decim"])
+    script.write(nne.STEP, settings["step"])
+    for index, master in masters.items():
+        script.write(nne.WEIGHTS_BASE + 4 * index, nne.unsigned(master, 16))
+    configure(script, config, settings["target"])
+    load_shadow(script, bank, hidden)
+    script.write(nne.COMMAND, nne.COMMAND_SWAP)
+    script.wait(nne.STATUS_SWAP_PENDING)
+    script.write(nne.CTRL, 1)
+    setup = script.end()
+
+    words = channel_words(settings["words"], STREAM_SEEDS["arm_batch"])
+    valid = np.ones(len(words), dtype=bool)
+    result = nne.forward(words, nne.unpack_bank(cluster.active, hidden), cluster.config())
+
+    # one candidate for each first word k: the first batch at 0, a batch of a later arm
+    # from the first word after the gap on
+    chains = []
+    checks = []
+    records = {}
+    candidates = {}
+    for k in [0] + list(range(ARM_BEFORE_GAP, len(words) - batch + 1)):
+        model = copy.deepcopy(cluster)
+        assert model.write(nne.COMMAND, nne.COMMAND_ARM)
+        model.stream(words[k:k + batch], valid[k:k + batch])
+        assert model.done
+        records[k] = [list(part) for part in model.records]
+        model.chain_out.clear()
+        assert model.write(nne.COMMAND, nne.COMMAND_START)
+        messages = tuple(model.chain_out)
+        if messages in candidates.values():
+            raise AssertionError(f"arm_batch: the batch from word {k} gives the messages of another")
+        candidates[k] = messages
+        chains += [f"{k:06x}"] + chain_lines(messages)
+        check = Script(model)
+        for index in nne.used_indices(hidden):
+            check.read(nne.WEIGHTS_BASE + 4 * index)
+        checks += check.end()
+
+    # the first batch partly overwritten by a later one, at every record, must match no candidate;
+    # a mix that holds the words of a candidate in another order is left out, since the sums
+    # of an update do not see the order unless they saturate
+    mixes = 0
+    taken = {k: list(range(k, k + batch)) for k in candidates}
+    for k in candidates:
+        if k == 0:
+            continue
+        for split in range(1, batch):
+            for first, second in ((k, 0), (0, k)):
+                if sorted(taken[first][:split] + taken[second][split:]) in taken.values():
+                    continue
+                low, high = records[first], records[second]
+                mixed = [low[s][:split] + high[s][split:] for s in range(nne.SLICES)]
+                messages = tuple(nne.engine_update(cluster.words, nne.merge(mixed), cluster.target,
+                                                   cluster.step, hidden)[1])
+                if messages in candidates.values():
+                    raise AssertionError(f"arm_batch: a mix of the first batch and the batch from word {k} "
+                                         f"at record {split} gives the messages of a candidate")
+                mixes += 1
+
+    return [
+        write_file("arm_batch_setup.hex", setup),
+        write_file("arm_batch_in.hex", input_lines(words, valid)),
+        write_file("arm_batch_out.hex", output_lines(result, valid)),
+        write_file("arm_batch_chain.hex", chains),
+        write_file("arm_batch_check.hex", checks),
+    ], (f"arm batch: {len(candidates)} candidate batches with distinct messages, "
+        f"{mixes} mixes of the first batch with another matching none")
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench vectors to tests/cases")
     parser.add_argument("--quiet", action="store_true")
@@ -647,6 +737,12 @@ def main():
 
     swap_files, differ = swap_case(hidden, weights, new_sets["update"], config)
     files += swap_files
+
+    arm_config = nne.Config(config.t1, config.t2, config.shift1, config.shift2, config.shift3,
+                            train.thresholds(ARM_BATCH["target"]))
+    arm_files, arm_coverage = arm_batch_case(hidden, masters, arm_config)
+    files += arm_files
+    coverage.append(arm_coverage)
 
     if arguments.check:
         stale = [name for name, _ in files

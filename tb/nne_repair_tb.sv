@@ -5,9 +5,12 @@ module nne_repair_tb;
   localparam int LATENCY = 12;
   localparam realtime CORE_DRIVE = 0.1;
   localparam realtime LIMIT_NS = 400000.0;
+  // the ARM sweep runs 56 updates of about 4 us each
+  localparam realtime ARM_LIMIT_NS = 1000000.0;
   localparam longint NEVER = 64'd1 << 40;
 
   // register map
+  localparam logic [11:0] CTRL    = 12'h000;
   localparam logic [11:0] STATUS  = 12'h004;
   localparam logic [11:0] BATCH   = 12'h008;
   localparam logic [11:0] DECIM   = 12'h00C;
@@ -15,15 +18,20 @@ module nne_repair_tb;
   localparam logic [11:0] SHIFT   = 12'h018;
   localparam logic [11:0] COMMAND = 12'h028;
   localparam logic [11:0] ID      = 12'h02C;
+  localparam logic [11:0] WEIGHTS = 12'h400;
   localparam logic [11:0] TABLE1  = 12'h800;
   localparam logic [11:0] TABLE2  = 12'h900;
   localparam logic [11:0] SHADOW  = 12'hC00;
 
+  localparam logic [31:0] ST_BUSY         = 32'h01;
   localparam logic [31:0] ST_ARMED        = 32'h02;
   localparam logic [31:0] ST_DONE         = 32'h3C;
   localparam logic [31:0] ST_SWAP_PENDING = 32'h40;
   localparam logic [31:0] CMD_ARM         = 32'h1;
   localparam logic [31:0] CMD_SWAP        = 32'h4;
+  localparam logic [31:0] CTRL_LEADER     = 32'h1;
+  localparam logic [31:0] CTRL_AUTO       = 32'h2;
+  localparam logic [23:0] SWAP_MESSAGE    = 24'h400000;
 
   // parameter index
   localparam int W1_BASE  = 'h00;
@@ -206,6 +214,15 @@ module nne_repair_tb;
   bit          out_known = 1;
   longint      last_drive = -1;
 
+  // planned words, one a cycle, ahead of every other source
+  typedef struct {
+    logic        valid;
+    logic [71:0] sample;
+    logic [27:0] out;
+  } plan_t;
+
+  plan_t       plan [$];
+
   // loaded set and datapath model
   // a core reset clears the banks, tables and SHIFT, so model_on falls with it
   // and the soft output of a word taken after the reset is 0
@@ -302,8 +319,10 @@ module nne_repair_tb;
   task automatic drive_inputs();
     word_t w;
     link_t l;
+    plan_t p;
     logic [71:0] samples;
     bit valid;
+    bit planned;
 
     last_drive = cycle;
     valid = continuous || (cycle >= run_from && cycle <= run_to);
@@ -313,12 +332,18 @@ module nne_repair_tb;
     samples = {8'($urandom()), $urandom(), $urandom()};
     for (int i = 0; i < 12; i++)
       while (samples[6 * i +: 6] == 0) samples[6 * i +: 6] = 6'($urandom());
+    planned = plan.size() > 0;
+    if (planned) begin
+      p = plan.pop_front();
+      valid = p.valid;
+      if (p.valid) samples = p.sample;
+    end
     sample_in = samples;
     sample_valid = valid;
     w.cycle = cycle;
     w.valid = valid;
-    w.out = model_on ? model_soft(sample_in) : '0;
-    w.known = out_known;
+    w.out = planned ? p.out : (model_on ? model_soft(sample_in) : '0);
+    w.known = planned || out_known;
     words[cycle % 64] = w;
 
     // reserved kind 2, forwarded and never loaded
@@ -367,7 +392,11 @@ module nne_repair_tb;
     end
   endtask
 
-  // a follower forwards every message taken after the reset two cycles later
+  // a follower forwards every message taken after the reset two cycles later;
+  // a leader's messages are logged for the test
+  bit    leading = 0;
+  link_t chain_log [$];
+
   task automatic check_chain();
     link_t l;
     if (cycle >= reset_from && wchain_out_valid && first_link < 0) first_link = cycle;
@@ -375,6 +404,15 @@ module nne_repair_tb;
       if (wchain_out_valid)
         fail($sformatf("wchain_out_valid=1 in cycle %s, carrying a message taken in reset (edges %s to %s)",
                        rel(cycle), rel(reset_from), rel(reset_to)));
+      return;
+    end
+    if (leading) begin
+      if (wchain_out_valid) begin
+        l.cycle = cycle;
+        l.valid = 1;
+        l.data = wchain_out_data;
+        chain_log.push_back(l);
+      end
       return;
     end
     l = links[(cycle - 2) % 64];
@@ -1297,12 +1335,416 @@ module nne_repair_tb;
     note($sformatf("test_mode 1, taken at e+1, rise and answer:%s", release_open));
   endtask
 
+  // ARM at the end of an automatic batch
+  // the leader in automatic mode holds 7 records of a batch of 8 when the
+  // eighth valid word comes, and an ARM has its address phase taken at hclk
+  // edge h around it; an ARM answered OKAY was carried out while the engine
+  // was idle, so the update merges the 8 records taken after it, and one
+  // answered ERROR leaves the first batch; steps of 0.37 ns give two or three
+  // points in every core cycle, each at another phase of edge h
+  localparam int ARM_BEFORE_GAP = 7;
+  localparam realtime ARM_FROM_NS = -10.0;
+  localparam realtime ARM_STEP_NS = 0.37;
+  localparam int ARM_POINTS = 56;
+  localparam realtime AIM_TOLERANCE = 0.02;
+  // an update of BATCH 8 takes about 4300 cycles
+  localparam int UPDATE_CYCLES = 12000;
+
+  string       case_dir = "tests/cases";
+  logic [79:0] file_buffer [0:4095];
+
+  task automatic load_hex(input string name, output logic [79:0] lines [$]);
+    int fd;
+    string path;
+    path = {case_dir, "/", name};
+    lines.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("vector file %s is missing", path));
+      return;
+    end
+    $fclose(fd);
+    foreach (file_buffer[i]) file_buffer[i] = '1;
+    $readmemh(path, file_buffer);
+    foreach (file_buffer[i]) begin
+      if (file_buffer[i] == '1) break;
+      lines.push_back(file_buffer[i]);
+    end
+    if (lines.size() == 0) fail($sformatf("vector file %s holds no data", path));
+  endtask
+
+  // ahb scripts: op 1 write, 2 read, 5 poll STATUS, 0 end; writes and reads
+  // go out back to back up to a poll or the end
+  int script_ids [$];
+  int script_lines [$];
+
+  task automatic script_answers(input logic [79:0] lines [$], input string name);
+    int id;
+    int i;
+    while (script_ids.size() > 0) begin
+      id = script_ids.pop_front();
+      i = script_lines.pop_front();
+      master.wait_id(id);
+      if (master.aborted[id] || master.resp[id])
+        fail($sformatf("%s: line %0d, %s %03h answered %s, expected OKAY", name, i,
+                       lines[i][47:44] == 1 ? "write" : "read", lines[i][43:32],
+                       master.aborted[id] ? "nothing" : "ERROR"));
+      else if (lines[i][47:44] == 2 && master.rdata[id] != lines[i][31:0])
+        fail($sformatf("%s: line %0d, %03h reads %08h, expected %08h", name, i, lines[i][43:32],
+                       master.rdata[id], lines[i][31:0]));
+    end
+  endtask
+
+  task automatic run_script(input logic [79:0] lines [$], input int from, input string name);
+    logic [3:0]  op;
+    logic [31:0] value;
+    int polls;
+    int id;
+    int i;
+
+    for (i = from; i < lines.size(); i++) begin
+      op = lines[i][47:44];
+      if (op == 4'd1 || op == 4'd2) begin
+        master.issue_raw(lines[i][43:32], op == 4'd1, lines[i][31:0], 3'd2, 2'b10, 1'b1, 0, id);
+        script_ids.push_back(id);
+        script_lines.push_back(i);
+        continue;
+      end
+      script_answers(lines, name);
+      if (op == 4'd0) break;
+      if (op == 4'd5) begin
+        polls = 0;
+        do begin
+          ahb_read(STATUS, value, name);
+          polls++;
+        end while ((value & lines[i][31:0]) != 0 && polls < 50);
+        if ((value & lines[i][31:0]) != 0) fail($sformatf("%s: STATUS %02h after 50 reads", name, value));
+      end else begin
+        fail($sformatf("%s: op %0h at line %0d is not run here", name, op, i));
+      end
+    end
+    script_answers(lines, name);
+    if (i >= lines.size()) fail($sformatf("%s: no end line", name));
+  endtask
+
+  // vectors
+  // batch c begins on valid word batch_first[c], its messages start at
+  // batch_from[c] in batch_messages and its check script at check_from[c]
+  logic [79:0] arm_setup [$];
+  logic [79:0] arm_restore [$];
+  logic [79:0] arm_in [$];
+  logic [79:0] arm_out [$];
+  logic [79:0] arm_checks [$];
+  logic [23:0] batch_messages [$];
+  int          batch_first [$];
+  int          batch_from [$];
+  int          batch_count [$];
+  int          check_from [$];
+
+  task automatic load_arm_batch();
+    logic [79:0] lines [$];
+    int i;
+    int count;
+
+    load_hex("arm_batch_setup.hex", arm_setup);
+    load_hex("arm_batch_in.hex", arm_in);
+    load_hex("arm_batch_out.hex", arm_out);
+    load_hex("arm_batch_check.hex", arm_checks);
+    load_hex("arm_batch_chain.hex", lines);
+    if (arm_in.size() != arm_out.size() || arm_in.size() < ARM_BEFORE_GAP + 9)
+      fail($sformatf("arm_batch: %0d input and %0d output words", arm_in.size(), arm_out.size()));
+    foreach (arm_in[j])
+      if (!arm_in[j][72] || !arm_out[j][28]) fail($sformatf("arm_batch: word %0d is not valid", j));
+
+    // the masters and the set, which an update changes
+    foreach (arm_setup[j])
+      if (arm_setup[j][47:44] == 1 && (arm_setup[j][43:32] >= WEIGHTS && arm_setup[j][43:32] < TABLE1
+                                       || arm_setup[j][43:32] >= SHADOW))
+        arm_restore.push_back(arm_setup[j]);
+    arm_restore.push_back({36'h1, COMMAND, CMD_SWAP});
+    arm_restore.push_back({36'h5, STATUS, ST_SWAP_PENDING});
+    arm_restore.push_back('0);
+
+    i = 0;
+    while (i + 1 < lines.size()) begin
+      count = int'(lines[i + 1]);
+      if (count == 0 || i + 2 + count > lines.size()) break;
+      batch_first.push_back(int'(lines[i]));
+      batch_from.push_back(batch_messages.size());
+      batch_count.push_back(count);
+      for (int n = 0; n < count; n++) batch_messages.push_back(lines[i + 2 + n][23:0]);
+      i += 2 + count;
+    end
+    if (i != lines.size() || batch_first.size() == 0 || batch_first[0] != 0)
+      fail("arm_batch_chain.hex: not a list of batches from the first on");
+
+    i = 0;
+    foreach (batch_first[c]) begin
+      check_from.push_back(i);
+      while (i < arm_checks.size() && arm_checks[i][47:44] != 0) i++;
+      i++;
+    end
+    if (i != arm_checks.size()) fail("arm_batch_check.hex: not one check script for each batch");
+  endtask
+
+  task automatic feed_words(input int first, input int count);
+    plan_t p;
+    @(posedge core_clk);
+    #(2 * CORE_DRIVE);
+    for (int j = first; j < first + count; j++) begin
+      p.valid = 1'b1;
+      p.sample = arm_in[j][71:0];
+      p.out = arm_out[j][27:0];
+      plan.push_back(p);
+    end
+    wait_cycle(cycle + count + 1);
+  endtask
+
+  // time of core edge n, with core_clk strictly periodic
+  function automatic realtime edge_at(input longint n);
+    return core_edge + (n - cycle) * period_ns;
+  endfunction
+
+  function automatic bit swap_seen();
+    foreach (chain_log[i])
+      if (chain_log[i].data == SWAP_MESSAGE) return 1;
+    return 0;
+  endfunction
+
+  function automatic int differing(input int c);
+    int count;
+    count = (chain_log.size() > batch_count[c]) ? chain_log.size() - batch_count[c] : batch_count[c] - chain_log.size();
+    for (int n = 0; n < chain_log.size() && n < batch_count[c]; n++)
+      if (chain_log[n].data != batch_messages[batch_from[c] + n]) count++;
+    return count;
+  endfunction
+
+  int    arm_okay = 0;
+  int    arm_refused = 0;
+  string arm_outcomes = "";
+
+  task automatic arm_batch_point(input int point, input realtime offset, inout bit fresh);
+    realtime start;
+    realtime edge_h;
+    realtime aim;
+    realtime answered;
+    longint taken;
+    longint eighth;
+    longint next_drive;
+    longint last_word;
+    longint swap_cycle;
+    logic [31:0] status;
+    plan_t p;
+    int ahead;
+    int id;
+    int polls;
+    int waited;
+    int found;
+    int closest;
+    int first;
+    int earliest;
+    int latest;
+    int messages;
+    int errors_before;
+    bit aimed;
+    bit refused;
+    string answer;
+    string batch;
+    string what;
+
+    // known state: the whole setup after a core reset, or the masters and the
+    // set of the setup written back after the last point's update
+    errors_before = errors;
+    mark = cycle;
+    mark_name = "s";
+    if (fresh) begin
+      leading = 0;
+      @(posedge core_clk);
+      #0.3;
+      core_rst_n = 0;
+      core_cycles(3);
+      #0.3;
+      core_rst_n = 1;
+      recover();
+      run_script(arm_setup, 0, "arm_batch_setup.hex");
+      leading = 1;
+    end else begin
+      ahb_write(CTRL, CTRL_LEADER, "automatic mode off");
+      run_script(arm_restore, 0, "masters and set restored");
+    end
+    fresh = 0;
+    chain_log.delete();
+    ahb_write(CTRL, CTRL_LEADER | CTRL_AUTO, "automatic mode");
+    ahb_write(COMMAND, CMD_ARM, "first arm");
+    expect_status(ST_ARMED, "first arm");
+
+    // records 0 to 6
+    feed_words(0, ARM_BEFORE_GAP);
+    core_cycles(SETTLE);
+    expect_status(ST_ARMED, "7 records of the first batch");
+
+    // edge h lies offset after the edge that takes the eighth word, within
+    // AIM_TOLERANCE, and clear of both core edges
+    @(posedge hclk);
+    #0.01;
+    start = hclk_edge;
+    ahead = 8 + int'($ceil((offset < 0.0 ? -offset : 0.0) / hclk_period));
+    aimed = 0;
+    for (int tries = 0; tries < 4000 && !aimed; tries++) begin
+      edge_h = start + (ahead + tries) * hclk_period;
+      aim = edge_h - offset;
+      taken = cycle + longint'($floor((aim - core_edge) / period_ns + 0.5));
+      aimed = edge_at(taken) - aim <= AIM_TOLERANCE && aim - edge_at(taken) <= AIM_TOLERANCE
+              && !near(edge_h, core_edge, period_ns) && !near(edge_h, core_edge + core_high, period_ns);
+    end
+    next_drive = (last_drive == cycle) ? cycle + 1 : cycle;
+    eighth = taken - 1;
+    if (!aimed || eighth < next_drive + 2) begin
+      fail($sformatf("internal: point %0d, no hclk edge found for an offset of %0.3f ns", point, offset));
+      fresh = 1;
+      return;
+    end
+    mark = eighth;
+    mark_name = "w";
+
+    // eighth word and the rest from cycle w on, ARM at edge h
+    p.valid = 1'b0;
+    p.sample = '0;
+    p.out = '0;
+    for (longint c = next_drive; c < eighth; c++) plan.push_back(p);
+    for (int j = ARM_BEFORE_GAP; j < arm_in.size(); j++) begin
+      p.valid = 1'b1;
+      p.sample = arm_in[j][71:0];
+      p.out = arm_out[j][27:0];
+      plan.push_back(p);
+    end
+    last_word = eighth + arm_in.size() - 1 - ARM_BEFORE_GAP;
+
+    do @(posedge hclk); while ($realtime < edge_h - 2 * hclk_period - 0.001);
+    #0.05;
+    master.issue_raw(COMMAND, 1'b1, CMD_ARM, 3'd2, 2'b10, 1'b1, 0, id);
+    master.wait_id(id);
+    what = $sformatf("point %0d, ARM address phase %0.3f ns after edge w+1, which takes the eighth valid word",
+                     point, edge_h - edge_at(eighth + 1));
+    if (!master.accept_time.exists(id) || master.accept_time[id] < edge_h - 0.001
+        || master.accept_time[id] > edge_h + 0.001)
+      fail($sformatf("internal: %s, the address phase was not taken at edge h", what));
+    if (master.aborted[id]) begin
+      fail($sformatf("%s: the ARM answered nothing", what));
+      fresh = 1;
+      return;
+    end
+    refused = master.resp[id];
+    answered = master.done_time[id];
+    answer = refused ? "ERROR" : "OKAY";
+    what = $sformatf("%s: %s %0.3f ns after edge w+1", what, answer, answered - edge_at(eighth + 1));
+
+    // valid word j is driven in cycle w+j-7 and taken at the edge after it;
+    // an ARM carried out lies between its address phase and its answer, so
+    // its batch begins on a word taken after edge h and no later than the
+    // first word taken after the answer
+    earliest = -1;
+    latest = -1;
+    for (int j = ARM_BEFORE_GAP; j < arm_in.size(); j++) begin
+      if (earliest < 0 && edge_at(eighth + j - ARM_BEFORE_GAP + 1) > edge_h) earliest = j;
+      if (latest < 0 && edge_at(eighth + j - ARM_BEFORE_GAP + 1) > answered) latest = j;
+    end
+
+    // the update
+    waited = 0;
+    while (!swap_seen() && waited < UPDATE_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!swap_seen()) begin
+      ahb_read(STATUS, status, what);
+      fail($sformatf("%s: no update ended within %0d cycles, %0d chain messages, STATUS %02h",
+                     what, UPDATE_CYCLES, chain_log.size(), status));
+      fresh = 1;
+      return;
+    end
+    polls = 0;
+    do begin
+      ahb_read(STATUS, status, what);
+      polls++;
+    end while ((status & (ST_BUSY | ST_SWAP_PENDING)) != 0 && polls < 100);
+    swap_cycle = chain_log[chain_log.size() - 1].cycle;
+    if (swap_cycle <= last_word + 2)
+      fail($sformatf("internal: %s, the update ended in cycle %s, before the stream ending in cycle %s",
+                     what, rel(swap_cycle), rel(last_word)));
+
+    // one whole batch
+    found = -1;
+    closest = 0;
+    foreach (batch_first[c]) begin
+      if (differing(c) == 0 && found < 0) found = c;
+      if (differing(c) < differing(closest)) closest = c;
+    end
+    messages = chain_log.size();
+    batch = "none";
+    if (found < 0) begin
+      fail($sformatf("%s: the update's %0d messages are no whole batch; closest the batch from valid word %0d, with %0d differing",
+                     what, messages, batch_first[closest], differing(closest)));
+    end else begin
+      first = batch_first[found];
+      batch = $sformatf("%0d", first);
+      if (first == 0)
+        what = {what, ", update merged the first batch"};
+      else
+        what = $sformatf("%s, update merged the batch from valid word %0d, taken at edges %s to %s", what, first,
+                         rel(eighth + first - ARM_BEFORE_GAP + 1), rel(eighth + first - ARM_BEFORE_GAP + 8));
+      if (refused && first != 0)
+        fail($sformatf("%s, expected the first batch after ERROR", what));
+      else if (!refused && first == 0)
+        fail($sformatf("%s, which the ARM discarded with OKAY", what));
+      else if (!refused && (first < earliest || first > latest))
+        fail($sformatf("%s, expected a batch from valid word %0d to %0d after OKAY", what, earliest, latest));
+      else
+        note(what);
+      run_script(arm_checks, check_from[found], "masters after the update");
+    end
+    if (refused) arm_refused++;
+    else arm_okay++;
+    arm_outcomes = {arm_outcomes, $sformatf(" %0.2f:%s:%s", edge_h - edge_at(eighth + 1), answer, batch)};
+
+    // the engine armed again, with no valid word since
+    if ((status & (ST_BUSY | ST_SWAP_PENDING)) != 0)
+      fail($sformatf("%s: STATUS %02h after %0d reads", what, status, polls));
+    expect_status(ST_ARMED, {what, ", after the update"});
+    if (chain_log.size() != messages)
+      fail($sformatf("%s: %0d chain messages after the update", what, chain_log.size() - messages));
+    if (errors > errors_before) fresh = 1;
+  endtask
+
+  task automatic test_arm_batch_end();
+    realtime offset;
+    bit fresh;
+    void'($value$plusargs("cases=%s", case_dir));
+    load_arm_batch();
+    bring_up();
+    note($sformatf("%0d batches of vectors, ARM offsets from %0.3f ns in steps of %0.3f ns",
+                   batch_first.size(), ARM_FROM_NS, ARM_STEP_NS));
+    if (errors > 0) return;
+
+    fresh = 1;
+    for (int i = 0; i < ARM_POINTS; i++) begin
+      offset = ARM_FROM_NS + i * ARM_STEP_NS;
+      arm_batch_point(i, offset, fresh);
+    end
+    leading = 0;
+
+    note($sformatf("%0d ARMs answered OKAY and %0d ERROR; offset in ns, answer and first valid word of the batch merged:%s",
+                   arm_okay, arm_refused, arm_outcomes));
+    if (arm_okay == 0 || arm_refused == 0)
+      fail($sformatf("the sweep reached %0d OKAY and %0d ERROR answers, not both", arm_okay, arm_refused));
+  endtask
+
   // watchdog and test selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) fail("no +test given");
     fork
       begin
-        #(LIMIT_NS);
+        #(test_name == "arm_batch_end" ? ARM_LIMIT_NS : LIMIT_NS);
         $display("BENCH FAIL: watchdog expired in test %s", test_name);
         $fatal(1, "watchdog");
       end
@@ -1316,6 +1758,7 @@ module nne_repair_tb;
       "reset_write": test_reset_write();
       "reset_access": test_reset_access();
       "reset_release": test_reset_release();
+      "arm_batch_end": test_arm_batch_end();
       default: fail({"unknown test ", test_name});
     endcase
     core_cycles(LATENCY + 4);

@@ -370,6 +370,32 @@ def test_chain_carries_the_rounded_masters(case):
         assert message == (index << 14) | (value & 0x3FFF)
 
 
+def test_arm_batch_candidates_carry_their_masters():
+    # the first batch, then eight consecutive valid words from each word after the gap
+    used = nne.used_indices(nne.hidden1())
+    chain = vector_lines("arm_batch_chain.hex")
+    firsts, blocks = [], []
+    while chain:
+        firsts.append(chain[0])
+        blocks.append(tuple(chain[2:2 + chain[1]]))
+        chain = chain[2 + chain[1]:]
+    scripts = [[]]
+    for op in script_ops("arm_batch_check.hex"):
+        if op[0]:
+            scripts[-1].append(op)
+        else:
+            scripts.append([])
+    assert scripts.pop() == []
+    assert firsts == [0] + list(range(7, len(vector_lines("arm_batch_in.hex")) - 7))
+    assert len(set(blocks)) == len(blocks) == len(scripts)
+    for block, reads in zip(blocks, scripts):
+        assert len(block) == len(used) + 1 and block[-1] == 0x400000
+        assert [(op, address) for op, address, _ in reads] == [(2, 0x400 + 4 * p) for p in used]
+        for message, (_, _, data), index in zip(block, reads, used):
+            value = nne.round_master(index, nne.signed(data, 16))
+            assert message == (index << 14) | (value & 0x3FFF)
+
+
 def test_lane_swaps_on_one_word():
     # cluster j sees the swap message 2j cycles after the leader and uses SWAP_DELAY = 48 - 2j
     first = {nne.first_new_cycle(100 + 2 * j, 48 - 2 * j) for j in range(25)}
