@@ -134,4 +134,4 @@ top = "nne_repair_tb"
 files = ["tb/ahb_master.sv", "tb/nne_repair_tb.sv"]
 plusargs = ["+test=reset_first", "+test=reset_short", "+test=batch_armed", "+test=arm_end",
             "+test=reset_write", "+test=reset_access", "+test=reset_release",
-            "+test=arm_batch_end"]
+            "+test=arm_batch_end", "+test=start_update_end"]

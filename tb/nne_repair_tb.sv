@@ -5,7 +5,7 @@ module nne_repair_tb;
   localparam int LATENCY = 12;
   localparam realtime CORE_DRIVE = 0.1;
   localparam realtime LIMIT_NS = 400000.0;
-  // the ARM sweep runs 56 updates of about 4 us each
+  // the ARM and START sweeps run over 50 updates of about 4 us each
   localparam realtime ARM_LIMIT_NS = 1000000.0;
   localparam longint NEVER = 64'd1 << 40;
 
@@ -1739,12 +1739,331 @@ module nne_repair_tb;
       fail($sformatf("the sweep reached %0d OKAY and %0d ERROR answers, not both", arm_okay, arm_refused));
   endtask
 
+  // START at the end of an automatic update
+  // the leader in automatic mode completes a batch of 8, and a COMMAND.START
+  // has its address phase taken at hclk edge h around edge E, which loads the
+  // update's swap message into wchain_out. BUSY stays 1 until that message has
+  // been sent and the engine's own arm at edge E+2 leaves no slice done, and no
+  // valid word comes until the START is answered, so the START must get ERROR
+  // wherever it lands. Each point feeds another batch of the arm_batch vectors,
+  // so that an update on stale records shows
+  localparam logic [31:0] CMD_START = 32'h2;
+  localparam realtime START_FROM_NS = -14.0;
+  localparam realtime START_STEP_NS = 0.37;
+  localparam int START_POINTS = 50;
+  localparam int START_BATCH = 8;
+
+  int     start_okay = 0;
+  int     start_refused = 0;
+  string  start_outcomes = "";
+  longint update_edges = -1;
+  int     logged = 0;
+
+  function automatic int first_swap();
+    foreach (chain_log[i])
+      if (chain_log[i].data == SWAP_MESSAGE) return i;
+    return -1;
+  endfunction
+
+  function automatic int differing_in(input int c, input int count);
+    int result;
+    result = (count > batch_count[c]) ? count - batch_count[c] : batch_count[c] - count;
+    for (int n = 0; n < count && n < batch_count[c]; n++)
+      if (chain_log[n].data != batch_messages[batch_from[c] + n]) result++;
+    return result;
+  endfunction
+
+  function automatic string batch_name(input int c);
+    if (c < 0) return "no whole batch";
+    return $sformatf("the batch from valid word %0d", batch_first[c]);
+  endfunction
+
+  // first core edge after t
+  function automatic longint edge_after(input realtime t);
+    return cycle + longint'($floor((t - core_edge) / period_ns)) + 1;
+  endfunction
+
+  task automatic start_update_point(input int point, input string name, input bit sweep, input realtime offset,
+                                    inout bit fresh);
+    realtime start;
+    realtime edge_h;
+    realtime aim;
+    realtime answered;
+    longint next_drive;
+    longint last_word;
+    longint expected;
+    longint swap_cycle;
+    longint earliest;
+    longint latest;
+    logic [31:0] status;
+    plan_t p;
+    int c;
+    int ahead;
+    int id;
+    int polls;
+    int waited;
+    int found;
+    int messages;
+    int errors_before;
+    bit aimed;
+    bit refused;
+    string answer;
+    string what;
+
+    errors_before = errors;
+    mark = cycle;
+    mark_name = "s";
+    c = (point + 1) % batch_first.size();
+    what = name;
+
+    // known state: the whole setup after a core reset and a first arm, or the
+    // masters and the set written back with the engine's own arm standing
+    if (fresh) begin
+      leading = 0;
+      @(posedge core_clk);
+      #0.3;
+      core_rst_n = 0;
+      core_cycles(3);
+      #0.3;
+      core_rst_n = 1;
+      recover();
+      run_script(arm_setup, 0, "arm_batch_setup.hex");
+      leading = 1;
+      chain_log.delete();
+      ahb_write(CTRL, CTRL_LEADER | CTRL_AUTO, "automatic mode");
+      ahb_write(COMMAND, CMD_ARM, "first arm");
+    end else begin
+      if (chain_log.size() != logged)
+        fail($sformatf("%s: %0d chain messages after the last update and its checks, before the batch is complete",
+                       what, chain_log.size() - logged));
+      chain_log.delete();
+      run_script(arm_restore, 0, "masters and set restored");
+      if (chain_log.size() != 1 || chain_log[0].data != SWAP_MESSAGE)
+        fail($sformatf("%s: %0d chain messages while the masters and the set were restored, expected the swap message alone",
+                       what, chain_log.size()));
+      chain_log.delete();
+    end
+    fresh = 0;
+    expect_status(ST_ARMED, {what, ", armed with no valid word"});
+    if (plan.size() != 0) fail("internal: words left planned");
+
+    // the batch's last word in cycle w; in the sweep edge E = w + update_edges
+    // lies offset before edge h, within AIM_TOLERANCE, and h clear of both core edges
+    if (!sweep) begin
+      next_drive = (last_drive == cycle) ? cycle + 1 : cycle;
+      last_word = next_drive + START_BATCH + 1;
+    end else begin
+      @(posedge hclk);
+      #0.01;
+      start = hclk_edge;
+      ahead = int'($ceil(((update_edges + START_BATCH + 4) * period_ns + offset) / hclk_period)) + 1;
+      aimed = 0;
+      for (int tries = 0; tries < 4000 && !aimed; tries++) begin
+        edge_h = start + (ahead + tries) * hclk_period;
+        aim = edge_h - offset;
+        expected = cycle + longint'($floor((aim - core_edge) / period_ns + 0.5));
+        aimed = edge_at(expected) - aim <= AIM_TOLERANCE && aim - edge_at(expected) <= AIM_TOLERANCE
+                && !near(edge_h, core_edge, period_ns) && !near(edge_h, core_edge + core_high, period_ns);
+      end
+      next_drive = (last_drive == cycle) ? cycle + 1 : cycle;
+      last_word = expected - update_edges;
+      if (!aimed || last_word - START_BATCH < next_drive) begin
+        fail($sformatf("internal: %s, no hclk edge found for an offset of %0.3f ns", what, offset));
+        fresh = 1;
+        return;
+      end
+    end
+    p.valid = 1'b0;
+    p.sample = '0;
+    p.out = '0;
+    for (longint n = next_drive; n <= last_word - START_BATCH; n++) plan.push_back(p);
+    for (int j = batch_first[c]; j < batch_first[c] + START_BATCH; j++) begin
+      p.valid = 1'b1;
+      p.sample = arm_in[j][71:0];
+      p.out = arm_out[j][27:0];
+      plan.push_back(p);
+    end
+    mark = last_word;
+    mark_name = "w";
+
+    // START at edge h
+    if (sweep) begin
+      mark = expected;
+      mark_name = "E";
+      do @(posedge hclk); while ($realtime < edge_h - 2 * hclk_period - 0.001);
+      #0.05;
+      master.issue_raw(COMMAND, 1'b1, CMD_START, 3'd2, 2'b10, 1'b1, 0, id);
+      master.wait_id(id);
+      what = $sformatf("%s, START address phase %0.3f ns after edge E", what, edge_h - edge_at(expected));
+      if (!master.accept_time.exists(id) || master.accept_time[id] < edge_h - 0.001
+          || master.accept_time[id] > edge_h + 0.001)
+        fail($sformatf("internal: %s, the address phase was not taken at edge h", what));
+      if (master.aborted[id]) begin
+        fail($sformatf("%s: the START answered nothing", what));
+        fresh = 1;
+        return;
+      end
+      refused = master.resp[id];
+      answered = master.done_time[id];
+      answer = refused ? "ERROR" : "OKAY";
+      earliest = edge_after(edge_h);
+      latest = edge_after(answered) - 1;
+      what = $sformatf("%s: %s %0.3f ns after edge E, so carried out at an edge from %s to %s", what, answer,
+                       answered - edge_at(expected), rel(earliest), rel(latest));
+    end
+
+    // the update
+    waited = 0;
+    while (first_swap() < 0 && waited < UPDATE_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (first_swap() < 0) begin
+      ahb_read(STATUS, status, what);
+      fail($sformatf("%s: no update ended within %0d cycles, %0d chain messages, STATUS %02h",
+                     what, UPDATE_CYCLES, chain_log.size(), status));
+      fresh = 1;
+      return;
+    end
+    messages = first_swap() + 1;
+    swap_cycle = chain_log[messages - 1].cycle;
+    if (!sweep) begin
+      mark = swap_cycle;
+      mark_name = "E";
+      if (update_edges < 0) begin
+        update_edges = swap_cycle - last_word;
+        note($sformatf("%s: the swap message is loaded %0d edges after the cycle of the batch's last word",
+                       what, update_edges));
+      end
+    end
+    if (swap_cycle != last_word + update_edges)
+      fail($sformatf("%s: swap message loaded at edge %s, expected %0d edges after the batch's last word in cycle %s",
+                     what, rel(swap_cycle), update_edges, rel(last_word)));
+
+    // one whole batch, the one fed
+    found = -1;
+    foreach (batch_first[b])
+      if (found < 0 && differing_in(b, messages) == 0) found = b;
+    if (found != c)
+      fail($sformatf("%s: the update's %0d messages are %s, expected %s", what, messages, batch_name(found),
+                     batch_name(c)));
+    what = $sformatf("%s; the update merged %s", what, batch_name(found));
+
+    // no edge from h to the answer allows START
+    if (sweep && !refused) begin
+      start_okay++;
+      start_outcomes = {start_outcomes, $sformatf(" %0.2f:OKAY", edge_h - edge_at(expected))};
+      waited = 0;
+      while (chain_log.size() == messages && waited < UPDATE_CYCLES) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      what = $sformatf("%s, though BUSY is 1 until the swap message has been sent and no slice is done from the engine's arm at edge E+2",
+                       what);
+      if (chain_log.size() > messages) begin
+        waited = int'(chain_log[messages].cycle - swap_cycle);
+        core_cycles(300);
+        fail($sformatf("%s; a second update followed, its first message %0d cycles after the swap message and %0d messages within 300 cycles",
+                       what, waited, chain_log.size() - messages));
+      end else begin
+        fail($sformatf("%s; no message followed within %0d cycles", what, UPDATE_CYCLES));
+      end
+      fresh = 1;
+      return;
+    end
+    if (sweep) begin
+      start_refused++;
+      start_outcomes = {start_outcomes, $sformatf(" %0.2f:ERROR", edge_h - edge_at(expected))};
+    end
+
+    // nothing changed
+    polls = 0;
+    do begin
+      ahb_read(STATUS, status, what);
+      polls++;
+    end while ((status & (ST_BUSY | ST_SWAP_PENDING)) != 0 && polls < 100);
+    if (status != ST_ARMED)
+      fail($sformatf("%s: STATUS %02h after %0d reads, expected %02h", what, status, polls, ST_ARMED));
+    if (chain_log.size() != messages)
+      fail($sformatf("%s: %0d chain messages after the update", what, chain_log.size() - messages));
+    run_script(arm_checks, check_from[c], "masters after the update");
+    logged = chain_log.size();
+    if (errors == errors_before) note(what);
+    else fresh = 1;
+  endtask
+
+  // START with the batch complete and the engine idle
+  task automatic start_control();
+    logic [31:0] status;
+    int c;
+    int waited;
+    int polls;
+    string what;
+
+    c = 0;
+    what = "control, COMMAND.START with automatic mode off and the batch complete";
+    ahb_write(CTRL, CTRL_LEADER, "automatic mode off");
+    run_script(arm_restore, 0, "masters and set restored");
+    chain_log.delete();
+    ahb_write(COMMAND, CMD_ARM, what);
+    feed_words(batch_first[c], START_BATCH);
+    core_cycles(SETTLE);
+    expect_status(ST_DONE, what);
+    ahb_write(COMMAND, CMD_START, what);
+
+    waited = 0;
+    while (first_swap() < 0 && waited < UPDATE_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (first_swap() < 0) begin
+      fail($sformatf("%s: no update ended within %0d cycles", what, UPDATE_CYCLES));
+      return;
+    end
+    polls = 0;
+    do begin
+      ahb_read(STATUS, status, what);
+      polls++;
+    end while ((status & (ST_BUSY | ST_SWAP_PENDING)) != 0 && polls < 100);
+    if (status != ST_DONE)
+      fail($sformatf("%s: STATUS %02h after the update, expected %02h", what, status, ST_DONE));
+    if (differing(c) != 0)
+      fail($sformatf("%s: the update's %0d messages are not those of %s", what, chain_log.size(), batch_name(c)));
+    run_script(arm_checks, check_from[c], "masters after the update");
+    note($sformatf("%s: OKAY, the update merged %s", what, batch_name(c)));
+  endtask
+
+  task automatic test_start_update_end();
+    bit fresh;
+    void'($value$plusargs("cases=%s", case_dir));
+    load_arm_batch();
+    bring_up();
+    note($sformatf("%0d batches of vectors, START offsets from %0.3f ns in steps of %0.3f ns",
+                   batch_first.size(), START_FROM_NS, START_STEP_NS));
+    if (errors > 0) return;
+
+    fresh = 1;
+    start_update_point(-1, "calibration", 0, 0.0, fresh);
+    if (update_edges < 0) fail("the calibration measured no update");
+    if (errors > 0) return;
+    for (int i = 0; i < START_POINTS; i++)
+      start_update_point(i, $sformatf("point %0d", i), 1, START_FROM_NS + i * START_STEP_NS, fresh);
+    start_update_point(START_POINTS, "update after the last point", 0, 0.0, fresh);
+    start_control();
+    leading = 0;
+
+    note($sformatf("%0d STARTs answered OKAY and %0d ERROR; offset from edge E in ns and answer:%s",
+                   start_okay, start_refused, start_outcomes));
+    if (start_okay + start_refused != START_POINTS)
+      fail($sformatf("%0d of %0d points reached an answer", start_okay + start_refused, START_POINTS));
+  endtask
+
   // watchdog and test selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) fail("no +test given");
     fork
       begin
-        #(test_name == "arm_batch_end" ? ARM_LIMIT_NS : LIMIT_NS);
+        #(test_name == "arm_batch_end" || test_name == "start_update_end" ? ARM_LIMIT_NS : LIMIT_NS);
         $display("BENCH FAIL: watchdog expired in test %s", test_name);
         $fatal(1, "watchdog");
       end
@@ -1759,6 +2078,7 @@ module nne_repair_tb;
       "reset_access": test_reset_access();
       "reset_release": test_reset_release();
       "arm_batch_end": test_arm_batch_end();
+      "start_update_end": test_start_update_end();
       default: fail({"unknown test ", test_name});
     endcase
     core_cycles(LATENCY + 4);

@@ -15,7 +15,7 @@ rtl=rtl
 [ $# -ge 1 ] && rtl=$(absolute "$1")
 out=build/ownchecks/repairs
 [ $# -ge 2 ] && out=$(absolute "$2")
-tests=(reset_first reset_short batch_armed arm_end reset_write reset_access reset_release arm_batch_end)
+tests=(reset_first reset_short batch_armed arm_end reset_write reset_access reset_release arm_batch_end start_update_end)
 
 give_up() {
   echo "$1"
@@ -50,7 +50,7 @@ fi
 settings() {
   case "$1" in
     reset_write|reset_access) echo "period_ns=0.941 period_ns=0.881 period_ns=0.941,hclk_ns=2.9" ;;
-    arm_batch_end) echo "period_ns=0.941 period_ns=0.881" ;;
+    arm_batch_end|start_update_end) echo "period_ns=0.941 period_ns=0.881" ;;
     *) echo "-" ;;
   esac
 }
