@@ -63,10 +63,29 @@ grade_step route
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0
         || [sta::max_slew_violation_count] > 0} {
     global_route -start_incremental
+
+    # A net into a cell that the trunk stage froze, such as the enable of the
+    # engine's clock gate, cannot be buffered before that load, and repair then
+    # stops (RSZ-3006). Such nets are held from repair, and their slew is judged
+    # by sign-off as any other net's.
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isDoNotTouch] || [$net isSpecial]} continue
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "top_route: [llength $held] nets into frozen tree cells held from repair"
     repair_design -slew_margin 15
     repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
     repair_design -slew_margin 15
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
     estimate_parasitics -global_routing
