@@ -337,9 +337,12 @@ proc cone_clocks {iterm} {
 }
 
 # the scan load or scan output reached from a net through buffers and inverters
+# A chain's link is the next scan input, the next block's scan input or a
+# scan output, looked for on the net itself before behind any buffer, since a
+# flop's QN can drive a functional output through a buffer besides the next SI.
 proc next_link {net} {
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
             return [list port [$bterm getName]]
         }
     }
@@ -350,14 +353,18 @@ proc next_link {net} {
         if {$pin eq "SI"} {
             return [list flop $inst]
         }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
+        if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+            return [list block $inst $pin]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
             set result [next_link [[$inst findITerm Y] getNet]]
             if {$result ne ""} {
                 return $result
             }
-        }
-        if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-            return [list block $inst $pin]
         }
     }
     return ""
