@@ -11,12 +11,12 @@ beyond those.
 The cluster comes in two speed grades, ``g1063`` (941 ps) and ``g1134`` (881 ps),
 with the same function, pins, outline and power grid. The sections below describe
 g1063, and `Speed grade g1134`_ gives what differs for the other grade. Figures
-marked as from the current build are those of release 1.3, whose two grades were
-built from one clean clone of commit a01c52f, g1063 as run M22 and g1134 as run
-G12. They are taken from the reports of the two packages' hand-off checks
-(`Rebuilding the views`_), ``runs/reports/rel13/m22_handoff_check.txt`` and
-``runs/reports/rel13/g12_handoff_check.txt``, and from the packages' manifests
-(``runs/reports/rel13/m22_manifest.txt`` and ``g12_manifest.txt``). Both checks
+marked as from the current build are those of release 1.4, whose two grades were
+built from one clean clone (commit 38377de, as the manifests give), g1063 as run
+M26 and g1134 as run G16. They are taken from the reports of the two packages' hand-off checks
+(`Rebuilding the views`_), ``runs/reports/rel14/m26_handoff_check.txt`` and
+``runs/reports/rel14/g16_handoff_check.txt``, and from the packages' manifests
+(``runs/reports/rel14/m26_manifest.txt`` and ``g16_manifest.txt``). Both checks
 passed. The clock trunks of both levels are laid by script (Crinoid-NNE plan,
 Clocking). The figures change with every rebuild of the clock trees and are
 refreshed from these reports.
@@ -212,32 +212,32 @@ carry no derate.
      - hold (ps)
      - clock to output (ps)
    * - ``sample_in``, ``sample_valid``
-     - -66.5
-     - 128.2
+     - -65.9
+     - 158.7
      -
    * - ``soft_out``, ``soft_valid``
      -
      -
-     - 418.8 to 474.5
+     - 415.3 to 463.1
    * - ``wchain_in_data``, ``wchain_in_valid``
-     - -72.5
-     - 132.9
+     - -79.5
+     - 131.7
      -
    * - ``wchain_out_data``, ``wchain_out_valid``
      -
      -
-     - 357.8 to 416.4
+     - 351.0 to 406.9
    * - AHB-Lite inputs
-     - 146.5
-     - 9.3
+     - 133.3
+     - 8.8
      -
    * - AHB-Lite outputs
      -
      -
-     - 175.1 to 206.5
+     - 175.5 to 209.5
 
-The SS view also gives ``scan_en`` a setup arc of 2,221.3 ps and ``core_rst_n`` one
-of 410.3 ps. In functional use ``scan_en`` and ``test_mode`` are held at 0 by case
+The SS view also gives ``scan_en`` a setup arc of 2,304.5 ps and ``core_rst_n`` one
+of 369.1 ps. In functional use ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis, so their arcs apply in the shift modes only, at 10 ns. ``core_rst_n`` is
 timed as an asynchronous input with the maximum delay above.
 
@@ -273,45 +273,46 @@ text by more than 0.01 ps.
      - netlist max (ps)
    * - SS
      - ``core_clk``
-     - 210.6 / 230.1
-     - 251.6 / 274.8
-     - 210.6 / 230.1
-     - 251.6 / 274.8
+     - 210.6 / 230.2
+     - 250.5 / 273.6
+     - 210.6 / 230.2
+     - 250.5 / 273.6
    * - SS
      - ``hclk``
-     - 61.4 / 67.4
-     - 69.0 / 74.4
-     - 61.4 / 67.4
-     - 69.0 / 74.4
+     - 62.0 / 68.0
+     - 68.6 / 74.0
+     - 62.0 / 68.0
+     - 68.6 / 74.0
    * - TT
      - ``core_clk``
-     - 157.3 / 166.3
-     - 194.9 / 205.6
-     - 157.3 / 166.3
-     - 194.9 / 205.6
+     - 157.2 / 166.2
+     - 193.4 / 204.0
+     - 157.2 / 166.2
+     - 193.4 / 204.0
    * - TT
      - ``hclk``
-     - 46.2 / 48.5
-     - 51.7 / 53.9
-     - 46.2 / 48.5
-     - 51.7 / 53.9
+     - 46.6 / 48.9
+     - 51.3 / 53.6
+     - 46.6 / 48.9
+     - 51.3 / 53.6
    * - FF
      - ``core_clk``
-     - 126.8 / 130.9
-     - 161.9 / 167.6
-     - 126.8 / 130.9
-     - 161.9 / 167.6
+     - 126.6 / 130.8
+     - 160.3 / 165.9
+     - 126.6 / 130.8
+     - 160.3 / 165.9
    * - FF
      - ``hclk``
-     - 37.7 / 38.5
-     - 42.2 / 43.2
-     - 37.7 / 38.5
-     - 42.2 / 43.2
+     - 38.0 / 38.8
+     - 41.8 / 42.9
+     - 38.0 / 38.8
+     - 41.8 / 42.9
 
-Release 1.3 moved the top's clock trees of both grades, because its RTL changed.
-Against release 1.2 (run M19), every ``core_clk`` figure above moved by less than
-5 ps and every ``hclk`` figure by less than 0.5 ps. A lane's clock tree is therefore balanced from the views of the
-release that its timing reads.
+Release 1.4 moved the top's clock trees of both grades, because its RTL changed.
+Against release 1.3 (runs M22 and G12), every ``core_clk`` figure above and in
+`Speed grade g1134`_ moved by at most 2.4 ps and every ``hclk`` figure by at most
+0.8 ps. A lane's clock tree is therefore balanced from the views of the release
+that its timing reads.
 
 Resets
 ------
@@ -377,23 +378,23 @@ uncertainty.
      - setup slack (ps)
      - hold slack (ps)
    * - SS
-     - 357.8 to 416.4
-     - -72.5
-     - 132.9
-     - 569.0
-     - 216.9
+     - 351.0 to 406.9
+     - -79.5
+     - 131.7
+     - 585.6
+     - 211.2
    * - TT
-     - 262.1 to 301.4
-     - -64.5
-     - 106.5
-     - 676.1
-     - 147.6
+     - 257.5 to 294.7
+     - -68.3
+     - 105.3
+     - 686.6
+     - 144.1
    * - FF
-     - 206.8 to 236.0
-     - -57.1
-     - 93.2
-     - 734.1
-     - 105.6
+     - 203.3 to 231.1
+     - -59.8
+     - 92.0
+     - 741.7
+     - 103.3
 
 The first cluster of a lane is the leader (``CTRL.LEADER`` = 1). It ignores
 ``wchain_in``, whose pins the lane ties to 0, and its engine drives the chain. The
@@ -510,17 +511,16 @@ rails.
 The static IR-drop limit of 2.5% of the supply is split as 1.0% inside a slice,
 from its M6 pins to its rails, and 1.5% at the top, from the M9 straps to the
 slices' pins and the top's rails (Crinoid-NNE plan, Power grid). The shares are
-counted against the SS supply of 0.63 V. In run M22, sign-off measured the largest
-drop on ``VDD``, 3.91 mV in the slice (0.62%) and 6.74 mV at the top (1.07%), as
-in run M10. Sign-off states the same drops against the typical 0.70 V, as 0.56%
+counted against the SS supply of 0.63 V. In run M26, sign-off measured the largest
+drop on ``VDD``, 3.91 mV in the slice (0.62%) and 6.74 mV at the top (1.07%). Sign-off states the same drops against the typical 0.70 V, as 0.56%
 and 0.96%. The two drops add, and their sum is 1.69% on ``VDD`` and 1.55% on
-``VSS`` (``make level-report``, run M22). The two shares take the whole 2.5% from
+``VSS`` (``make level-report``, run M26). The two shares take the whole 2.5% from
 the cluster's M9 straps to any cell, however, so no share of the limit is left to
 the lane. The lane's own drop above M9 comes on top and must be budgeted by the
 chip.
 
 With the testbench's workload at the typical corner, the top's sign-off of run
-M22 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
+M26 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
 SRAMs are counted at the specification's 2 or 3 mW each, so the power and the
 IR-drop figures are estimates.
 
@@ -558,16 +558,15 @@ The grade ``g1134`` is the cluster for 113.4375 GBd lanes. ``core_clk`` runs at
 1.134375 GHz, a period of 881 ps, in ``func`` and ``func_fresh``. Everything else
 is as in g1063: the pins and their layers, the outline, the power grid and its
 pins, ``hclk`` at 2.5 ns, scan shift at 10 ns, the port budgets in nanoseconds,
-the transition limits and the 12-cycle latency. Figures in this section come from
-run G12, the build of the grade in the same clean clone as run M22. Its package
-check found the LEF views of both levels to match g1063's in size, pins and
-obstruction layers. Both levels of the grade pass sign-off in that run
-(``runs/reports/rel13/g12_make_signoff.txt``).
+the transition limits and the 12-cycle latency. The insertion delays, port arcs
+and slacks in this section come from run G16, the build of the grade in the same
+clean clone as run M26. Its package check found the LEF views of both levels to
+match g1063's in size, pins and obstruction layers.
 
 A lane uses one grade for all its clusters. Its timing must read the package of
 that grade, and its clock tree is balanced from that grade's views, because each
 grade builds its own trees. The insertion delays of g1134, without derate, rise
-and fall, and their difference from g1063's (g1134 less g1063, runs G12 and M22)
+and fall, and their difference from g1063's (g1134 less g1063, runs G16 and M26)
 are below. The check takes each difference before rounding, so it may differ by
 0.1 ps from the difference of the rounded figures.
 
@@ -584,49 +583,49 @@ are below. The check takes each difference before rounding, so it may differ by
    * - ``nne_cluster``
      - SS
      - ``core_clk``
-     - 210.3 / 229.8
-     - 250.4 / 273.0
-     - -0.3 / -0.3
-     - -1.1 / -1.8
+     - 212.6 / 232.2
+     - 251.1 / 273.4
+     - +2.0 / +1.9
+     - +0.6 / -0.1
    * - ``nne_cluster``
      - SS
      - ``hclk``
-     - 61.5 / 67.4
-     - 68.4 / 73.8
+     - 62.3 / 68.2
+     - 68.9 / 74.3
+     - +0.3 / +0.2
+     - +0.3 / +0.2
+   * - ``nne_cluster``
+     - TT
+     - ``core_clk``
+     - 158.6 / 167.6
+     - 193.7 / 203.8
+     - +1.4 / +1.4
+     - +0.2 / -0.2
+   * - ``nne_cluster``
+     - TT
+     - ``hclk``
+     - 46.7 / 48.9
+     - 51.4 / 53.6
+     - +0.1 / +0.1
      - +0.1 / +0.0
-     - -0.6 / -0.6
-   * - ``nne_cluster``
-     - TT
-     - ``core_clk``
-     - 156.2 / 165.4
-     - 193.7 / 204.1
-     - -1.1 / -0.9
-     - -1.1 / -1.5
-   * - ``nne_cluster``
-     - TT
-     - ``hclk``
-     - 46.2 / 48.4
-     - 51.0 / 53.2
-     - -0.1 / -0.1
-     - -0.7 / -0.7
    * - ``nne_cluster``
      - FF
      - ``core_clk``
-     - 125.8 / 130.0
-     - 161.2 / 166.6
-     - -0.9 / -0.9
-     - -0.7 / -1.0
+     - 127.7 / 131.9
+     - 160.5 / 165.9
+     - +1.0 / +1.1
+     - +0.2 / +0.0
    * - ``nne_cluster``
      - FF
      - ``hclk``
-     - 37.6 / 38.4
-     - 41.5 / 42.5
+     - 37.9 / 38.7
+     - 41.7 / 42.7
+     - -0.0 / -0.1
      - -0.1 / -0.1
-     - -0.8 / -0.8
 
 The largest setup and hold values and the clock-to-output range at 4 fF in the SS
 view of g1134 are below, without derate. The same view gives ``scan_en`` a setup
-arc of 2,198.2 ps and ``core_rst_n`` one of 328.7 ps.
+arc of 2,288.9 ps and ``core_rst_n`` one of 417.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -636,29 +635,29 @@ arc of 2,198.2 ps and ``core_rst_n`` one of 328.7 ps.
      - hold (ps)
      - clock to output (ps)
    * - ``sample_in``, ``sample_valid``
-     - -70.4
-     - 139.2
+     - -67.4
+     - 142.1
      -
    * - ``soft_out``, ``soft_valid``
      -
      -
-     - 406.0 to 460.9
+     - 416.9 to 446.4
    * - ``wchain_in_data``, ``wchain_in_valid``
-     - -69.0
-     - 127.8
+     - -81.6
+     - 130.7
      -
    * - ``wchain_out_data``, ``wchain_out_valid``
      -
      -
-     - 357.2 to 393.3
+     - 353.2 to 388.9
    * - AHB-Lite inputs
-     - 142.9
-     - -1.7
+     - 133.9
+     - 10.0
      -
    * - AHB-Lite outputs
      -
      -
-     - 174.6 to 207.8
+     - 176.2 to 208.3
 
 The weight chain between two g1134 clusters, with the same clock arrival at both
 clock pins, no wire and no derate, leaves the slacks below at 881 ps with 28 ps of
@@ -674,23 +673,23 @@ setup and 8 ps of hold uncertainty.
      - setup slack (ps)
      - hold slack (ps)
    * - SS
-     - 357.2 to 393.3
-     - -69.0
-     - 127.8
-     - 528.7
-     - 221.4
+     - 353.2 to 388.9
+     - -81.6
+     - 130.7
+     - 545.7
+     - 214.5
    * - TT
-     - 261.4 to 286.0
-     - -61.8
-     - 102.1
-     - 628.8
-     - 151.4
+     - 259.2 to 283.1
+     - -70.2
+     - 104.7
+     - 640.1
+     - 146.5
    * - FF
-     - 206.0 to 225.1
-     - -55.0
-     - 90.0
-     - 682.9
-     - 108.0
+     - 204.8 to 222.2
+     - -61.5
+     - 91.6
+     - 692.3
+     - 105.3
 
 In the sign-off power run of G12 at 881 ps the cluster draws 115.7 mW and each
 slice 25.9 mW, against 110.0 mW and 24.6 mW for g1063 in run M22. The static IR
