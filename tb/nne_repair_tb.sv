@@ -616,6 +616,11 @@ module nne_repair_tb;
   // offset 0.46 keeps core_rst_n off the falling edge of core_clk, 0.470 ns
   // in: Verilator can lose that edge for the output checks when a bench
   // process wakes on it
+  // offsets into a cycle, chosen at 941 ps and scaled to the period of the run
+  function automatic realtime into_cycle(input realtime offset);
+    return offset * period_ns / 0.941;
+  endfunction
+
   task automatic test_reset_first();
     realtime offsets [5] = '{0.03, 0.2, 0.46, 0.7, 0.9};
     string what;
@@ -630,16 +635,16 @@ module nne_repair_tb;
       test_mode = 1'(mode);
       core_cycles(4);
       foreach (offsets[k]) begin
-        what = $sformatf("test_mode %0d, core_rst_n low for three cycles, rising %0.2f ns into cycle q-1",
-                         mode, offsets[k]);
+        what = $sformatf("test_mode %0d, core_rst_n low for three cycles, rising %0.3f ns into cycle q-1",
+                         mode, into_cycle(offsets[k]));
         load_set();
         @(posedge core_clk);
-        #(offsets[k]);
+        #(into_cycle(offsets[k]));
         mark = cycle + 4;
         core_rst_n = 0;
         varied = 0;
         repeat (3) @(posedge core_clk);
-        #(offsets[k]);
+        #(into_cycle(offsets[k]));
         core_rst_n = 1;
         recover();
 
@@ -675,10 +680,10 @@ module nne_repair_tb;
 
     // falling in cycle e-1, rising in cycle e-1 or e
     foreach (falls[k]) begin
-      what = $sformatf("core_rst_n low for %0.0f ps from %0.2f ns into cycle e-1", widths[k] * 1000.0, falls[k]);
+      what = $sformatf("core_rst_n low for %0.0f ps from %0.3f ns into cycle e-1", widths[k] * 1000.0, into_cycle(falls[k]));
       load_set();
       @(posedge core_clk);
-      #(falls[k]);
+      #(into_cycle(falls[k]));
       mark = cycle + 1;
       core_rst_n = 0;
       varied = 0;
@@ -696,15 +701,15 @@ module nne_repair_tb;
       rise_name = "e";
       if (mode_edges[k] == 2) rise_name = "e+1";
       what = $sformatf("test_mode 1, core_rst_n falling %0.2f ns into cycle e-1 and rising %0.2f ns into cycle %s",
-                       mode_falls[k], mode_rises[k], rise_name);
+                       into_cycle(mode_falls[k]), into_cycle(mode_rises[k]), rise_name);
       load_set();
       @(posedge core_clk);
-      #(mode_falls[k]);
+      #(into_cycle(mode_falls[k]));
       mark = cycle + 1;
       core_rst_n = 0;
       varied = 0;
       repeat (mode_edges[k]) @(posedge core_clk);
-      #(mode_rises[k]);
+      #(into_cycle(mode_rises[k]));
       core_rst_n = 1;
       rise = cycle;
       recover();

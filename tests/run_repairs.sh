@@ -49,6 +49,7 @@ fi
 # settings of each run, a comma between plusargs; - runs the defaults
 settings() {
   case "$1" in
+    reset_first|reset_short) echo "period_ns=0.941 period_ns=0.881" ;;
     reset_write|reset_access) echo "period_ns=0.941 period_ns=0.881 period_ns=0.941,hclk_ns=2.9" ;;
     arm_batch_end|start_update_end) echo "period_ns=0.941 period_ns=0.881" ;;
     *) echo "-" ;;
