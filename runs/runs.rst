@@ -577,6 +577,28 @@ tree and routing exist, so those columns read "not run".
      - not run
      - not read
      - `Release 1.4`_
+   * - M26
+     - f1ea3ff, 9a3af14, 38377de
+     - both
+     - g1063, release 1.4: clean clone of f1ea3ff; the top's trunk moved a pin crowded by its own net and laid every net in two sessions; the top's route repair stopped on a frozen clock gate's enable (RSZ-3006), mended in 9a3af14 and pulled, with the tops routed again; ``make signoff`` 12 of 13 steps passed, the top failing on record alone; ``--record`` of the top SIGNOFF PASS; ``--release`` SIGNOFF PASS, 29 passed (slice) and 30 passed (top)
+     - +15.7 (slice), +80.3 (top)
+     - 0
+     - +5.5 (slice), +0.1 (top, FF, input ``sample_in[3]``)
+     - 0
+     - 0 (routing; DRC default draw)
+     - slice 25,962 synthesized and 31,312 placed cells; top 10,941 and 14,267
+     - `Release 1.4`_
+   * - G16
+     - f1ea3ff, 9a3af14, 38377de
+     - both
+     - g1134 beside M26, same clone: the top's trunk laid in two sessions; slice ``--release`` SIGNOFF PASS, 29 passed; the top's ``--record`` run failed on coverage and mutants through the repair bench's ``reset_first`` at 881 ps (a bench fault, mended in ef8cc24); the top's ``--release`` run was open when this row landed
+     - +30.0 (slice), +40.3 (top)
+     - 0
+     - +7.1 (slice), +10.4 (top, FF)
+     - 0
+     - 0 (routing; DRC default draw)
+     - slice 25,962 synthesized and 31,267 placed cells; top 10,941 and 14,206
+     - `Release 1.4`_
 
 .. _Sizing: 2026-12-20-sizing.rst
 .. _Grade g1134: 2026-12-21-grade-g1134.rst

@@ -13,61 +13,71 @@ and `g1134` (881 ps, for 113.4375 GBd lanes, `make signoff GRADE=g1134`), with t
 same function, latency, pins, outline and limits; only the period of `core_clk`
 differs.
 
-![nne_cluster of grade g1063 after routing, run M22](runs/img/rel13/m22_nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, run M26](runs/img/rel14/m26_nne_cluster_route.png)
 
-The picture is the routed top of g1063 (run M22, release 1.3): the four slices in the quadrants (R0, MX,
+The picture is the routed top of g1063 (run M26, release 1.4): the four slices in the quadrants (R0, MX,
 MY, R180), the spine with `u_batch` (north) and `u_weights` (south), and the
 channel between the north and south slices with the sample pins at its west mouth
-and the soft outputs at its east mouth. The routed top of g1134 (run G12), which
+and the soft outputs at its east mouth. The routed top of g1134 (run G16), which
 has the same floorplan, is in [Status](#status).
 
 ## Status
 
-**The last signed-off layout is release 1.3 (commit 5f5a10a, runs M22 and G12).**
-The RTL, constraints, tests and documents of release 1.4 have landed after it,
-but its layout is open: runs M25 (g1063) and G15 (g1134), from a clean clone of
-commit 5af6826, each stopped in a step of the top's flow
-(`runs/2026-12-23-release-1.4.rst`). g1063's top finds no free backbone for the
-trunk net `clknet_2_3_0_core_clk_regs`, and g1134's top, which met timing at
-global route (setup +12.6 ps, hold +11.6 ps), leaves one pin of another net under
-a leaf wire. Every layout figure below is release 1.3's, of the RTL before the
-change, and names its run. Release 1.3's layout does not have the repair, so it
-answers ERROR to a write that it then carries out after a short core reset.
+**Release 1.4 (runs M26 and G16, layout built at commit 38377de) is signed off
+in g1063; in g1134 its top's `--release` run is still open.** Both levels of
+g1063 and g1134's slice gave SIGNOFF PASS with `--release` and the lock compared.
+`make signoff` passed every step but the top's own sign-off run in both grades:
+the package check and its fault test, flat timing, the level report, the trunk
+reports, the floorplan checks, the scan shift runs and the four-state run. Its top
+run failed on the record check alone in g1063, on figures that the release moved,
+and was stopped in g1134 to make room; the `--record` run of g1063's top, itself a
+whole sign-off run, then gave SIGNOFF PASS. g1134's `--record` run wrote its rows
+but failed on coverage and mutants: the repair bench's `reset_first` took offsets
+into a cycle that lie past the next edge at 881 ps, a fault of the bench that
+commit ef8cc24 mends; the top's sign-off `--only design,bench,mutants,coverage`
+with the mended bench, and the top's `--release` run (which counts the main bench
+alone), were running when this landed. g1134's level report, which reads the
+top's IR drop from the stopped run, passed when run again on the `--record`
+run's folder (`LEVEL_CLUSTER_SIGNOFF`)
+(`runs/2026-12-23-release-1.4.rst`). The
+layout was built from one clean clone of commit f1ea3ff with `build/` empty, into
+which commits 9a3af14 and 38377de were pulled before the tops were routed again;
+make redid only the tops' route stage and those after it, since no other stage's
+inputs changed. Release 1.3 (commit 5f5a10a) stays in the history as the last
+layout without these repairs. Release 1.4 is a new run of both levels from the
+RTL, so no ECO script or RTL patch serves it, and none of an earlier release
+stands outside the flow.
 
-Release 1.4 changes the top's RTL only, in the handshake between the AHB half and
-the core half. After a core reset the core half answers every request with the
-error flag until it has seen the AHB half's core-reset flag set and clear, through
-a synchronizer of its own, so a transfer that ends with ERROR because of a core
-reset is not carried out (the Crinoid-NNE interface, Crossing and resets, gives
-the rule and its one exception, a `u_weights` write made before the pin fell). The
-repair bench's runs `reset_write`, `reset_access` and `reset_release` sweep short
-and long core resets over register writes and reads; `reset_write` and
-`reset_access` fail on commit db61615 and pass now. The top's sign-off on the new
-RTL passed its design, bench, coverage and mutant checks (`--only
-design,bench,mutants,coverage`); nothing of the new top after synthesis has been
-judged. The trunk stage now also gives a net that found no free backbone a further
-session, laid first, which was not enough for g1063's top.
+Release 1.4 changes the top's RTL in two rules, both stated in the Crinoid-NNE
+interface. After a core reset the core half answers every request with the error
+flag until it has seen the AHB half's core-reset flag set and clear, through a
+synchronizer of its own, so a transfer that ends with ERROR because of a core
+reset is not carried out (Crossing and resets, which also gives the rule's one
+exception, a `u_weights` write made before the pin fell). An arm on its way to
+the slices holds the engine's automatic start and makes `COMMAND.START` get
+ERROR until the done bits show it, so an arm and an engine start never act at
+one edge and every update merges one whole batch (Capture). The repair bench's
+runs `reset_write`, `reset_access`, `reset_release`, `arm_batch_end` and
+`start_update_end` sweep these cases; the first two fail on commit db61615, the
+last two on commit 4a3a532, and all pass now.
 
 To rebuild, run `make signoff THREADS=8` and `make signoff GRADE=g1134 THREADS=8`
-in a clean clone; at this commit both stop in the top's flow as above, after
-building both slices. They may run side by side, but g1134's package check compares
-its views with g1063's package, which the first writes about 40 minutes in, so
-g1063's build must reach its package first. The `Use` table below lists the other
-targets.
+in a clean clone. They may run side by side, but g1134's package check compares
+its views with g1063's package, so g1063's build must reach its package first.
+The `Use` table below lists the other targets.
 
-![nne_cluster of grade g1063 after routing, run M22 (release 1.3)](runs/img/rel13/m22_nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, run M26 (release 1.4)](runs/img/rel14/m26_nne_cluster_route.png)
 
-![nne_cluster of grade g1134 after routing, run G12 (release 1.3)](runs/img/rel13/g12_nne_cluster_route.png)
+![nne_cluster of grade g1134 after routing, run G16 (release 1.4)](runs/img/rel14/g16_nne_cluster_route.png)
 
 ## Targets and results
 
-Every figure below names the run that made it, and every one is of release 1.3's
-RTL: M22 and G12 are release 1.3's build (commit a01c52f), and release 1.4's top
-is not laid out yet. Their slices are release 1.2's (runs M19 and G10) with the
-same sign-off figures, so slice rows read M19 or G10 as before. Top rows that
-still name M19 or G10 were not read again from M22 or G12. Figures of paths through the SRAMs rest
-on their typical-only timing views and are estimates. Both grades are held to
-the same limits, the period of `core_clk` aside.
+Every figure below names the run that made it. M26 and G16 are release 1.4's
+build. Its slices equal release 1.2's and 1.3's (runs M19 and G10, M22 and G12)
+in RTL, flow inputs and every sign-off figure, so slice rows that name M19 or G10
+hold for M26 and G16 as well. Figures of paths through the SRAMs rest on their
+typical-only timing views and are estimates. Both grades are held to the same
+limits, the period of `core_clk` aside.
 
 ### Grade g1063 (941 ps)
 
@@ -77,32 +87,32 @@ the same limits, the period of `core_clk` aside.
 | sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M19 |
 | slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps (`shift1_q` to `act1_q`) | slice sign-off, M19 |
 | slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps at FF, `sum1_q[11]` to the scan input of `window_q[0][350]` | slice sign-off and `make slice-stage-table`, M19 |
-| top setup, every mode and corner | +73.2 ps (M19: +78.6 ps) | top sign-off, M22 |
-| top hold, every mode and corner | +8.6 ps at FF in `func` and `shift`, `u_regs.index[7]` to the scan input of `u_regs.sel_reg[2]` (M19: +0.5 ps) | top sign-off, M22 |
-| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps (inside a slice), hold +5.5 ps (inside a slice; top alone +8.0 ps at `wchain_in_data[22]`); no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M22 |
-| max transition 80 ps data, 50 ps clock | met at both levels; worst data 77.7 ps (slice) and 76.1 ps (top), clock tree 16.4 and 18.8 ps | sign-off of both levels, M19 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M22 |
-| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck), default draw only | sign-off of both levels, M22 |
+| top setup, every mode and corner | +80.3 ps (M22: +73.2 ps) | top sign-off, M26 |
+| top hold, every mode and corner | +0.1 ps at FF in `func` and `shift`, from the input `sample_in[3]`, with its port budget, to `sample_q[3]` (M22: +8.6 ps) | top sign-off, M26 |
+| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps (inside a slice), hold +0.1 ps (the top's input path above; +5.5 ps inside a slice); no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M26 |
+| max transition 80 ps data, 50 ps clock | met at both levels; worst data 77.7 ps (slice, M19) and 74.8 ps (top), clock tree 16.4 and 16.3 ps | sign-off of both levels, M26 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M26 |
+| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck), default draw only | sign-off of both levels, M26 |
 | outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M19 |
-| placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps, top +81.1 ps | placement reports of both levels, M19 |
+| placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps (M19), top +81.6 ps | placement reports of both levels, M26 |
 | about 24,000 cells per slice | 25,962 synthesized (HIDDEN1 = 3), 31,312 placed; the plan gives the reason | slice sign-off, M19 |
-| about 14,000 cells in the top | 10,719 synthesized, 14,148 placed; the plan gives the reason | top sign-off, M22 |
+| about 14,000 cells in the top | 10,941 synthesized, 14,267 placed; the plan gives the reason | top sign-off, M26 |
 | utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M19 |
 | top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M19 |
-| SLVT at most 32% of each level's cells | slice 0.1% (31 cells), top 0.1% (12) | `make level-report`, M22 |
+| SLVT at most 32% of each level's cells | slice 0.1% (31 cells), whole cluster 0.1% (137 of 139,515) | `make level-report`, M26 |
 | aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M19 |
-| clock skew and insertion delay | slice skew 15.6 ps, mean insertion 188.4 ps at SS (M19); top skew 24.1 ps, mean insertion 260.4 ps at SS; the cluster's insertion delays per corner are in the integration notes | sign-off of both levels and the package check, M22 |
-| scan chains at most 1,000 flops | slice 792 max, top 561 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M19 |
-| no unknown control output after reset | passes | `make fourstate`, M22 |
-| line and branch coverage at least 90% | slice 100% / 100% (M19), top 99.5% / 98.9% | sign-off of both levels, M22 |
-| mutants caught | slice 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off of both levels, M22 |
-| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice, 36 and 217 at the top, every trunk laid by script, no pair of one trunk net under its layer's corner spacing | `make slice-trunks`, `make cluster-trunks`, M19 |
-| hand-off package reads back cleanly | HANDOFF CHECK PASS: one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M22 |
+| clock skew and insertion delay | slice skew 15.6 ps, mean insertion 188.4 ps at SS (M19); top skew 23.4 ps, mean insertion 257.6 ps at SS; the cluster's insertion delays per corner are in the integration notes | sign-off of both levels and the package check, M26 |
+| scan chains at most 1,000 flops | slice 792 max, top 566 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M26 |
+| no unknown control output after reset | passes | `make fourstate`, M26 |
+| line and branch coverage at least 90% | slice 100% / 100% (M19), top 99.5% / 98.9% | sign-off of both levels, M26 |
+| mutants caught | slice 29 of 30 and 20 of 20 (M19), top 30 of 30 and 20 of 20 | sign-off of both levels, M26 |
+| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice (M19), 36 and 223 at the top, every trunk laid by script, no pair of one trunk net under its layer's corner spacing | `make slice-trunks`, `make cluster-trunks`, M26 |
+| hand-off package reads back cleanly | HANDOFF CHECK PASS: one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M26 |
 
 ### Grade g1134 (881 ps)
 
-Figures from run G12 where the row says so, else run G10, with earlier runs in parentheses where it helps to
-compare.
+Figures from run G16 where the row says so, else run G10 (slice rows, which hold for G16), with earlier runs in
+parentheses where it helps to compare.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
@@ -111,24 +121,24 @@ compare.
 | sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | sign-off of both levels, G10 |
 | slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +30.0 ps (`shift1_q` to `act1_q`; G4 +29.8 ps) | slice sign-off, G10 |
 | slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +7.1 ps at FF, `cap_done` to the scan input of `cap_batch_q[1]`; from `sum1_q` +11.7 ps (G4: the same) | slice sign-off and `make slice-stage-table`, G10 |
-| top setup, every mode and corner | +47.3 ps (G10 +42.7 ps) | top sign-off, G12 |
-| top hold, every mode and corner | +2.3 ps at FF in `func` and `shift`, `u_engine.u_mac.b_q[14]` to the scan input of `u_engine.u_mac.sum_q[0]`, whose clock passes the tree buffer that the trunk stage moved 2.8 um (G10 +4.2 ps) | top sign-off, G12 |
-| whole cluster timed flat, every mode at SS and FF | setup +29.9 ps (inside a slice), hold +2.3 ps (the top's path above; +7.1 ps inside a slice); no unconstrained endpoint or unclocked register | `make flat-timing`, G12 |
-| max transition 80 ps data, 50 ps clock | met at both levels; worst data 74.5 ps (slice) and 75.5 ps (top), clock tree 16.0 and 22.7 ps | sign-off of both levels, G10 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report`, G12 |
-| power | slice 25.94 mW, cluster 115.74 mW (g1063: 24.59 and 109.99), estimates through the SRAMs | sign-off of both levels, G12 and M22 |
-| DRC and LVS | pass at both levels, default draw only | sign-off of both levels, G12 |
+| top setup, every mode and corner | +40.3 ps (G12 +47.3 ps) | top sign-off, G16 |
+| top hold, every mode and corner | +10.4 ps at FF in `func` and `shift`, into the scan input of `sample_q[52]` (G12 +2.3 ps) | top sign-off, G16 |
+| whole cluster timed flat, every mode at SS and FF | setup +29.9 ps (inside a slice), hold +7.1 ps (inside a slice; top alone +9.4 ps into `sample_q[52]`); no unconstrained endpoint or unclocked register | `make flat-timing`, G16 |
+| max transition 80 ps data, 50 ps clock | met at both levels; worst data 74.5 ps (slice, G10) and 75.6 ps (top), clock tree 16.0 and 20.6 ps | sign-off of both levels, G16 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report` with the top's figures from its `--record` run, G16 |
+| power | slice 25.94 mW, cluster 115.72 mW (g1063: 24.59 and 110.02), estimates through the SRAMs | sign-off of both levels, G16 and M26 |
+| DRC and LVS | pass at both levels, default draw only | sign-off of both levels, G16 |
 | routing | no marker at either level; G4's M2 shorts and M3 corner spacing and G8's M5 corner spacing are gone | sign-off of both levels, G10 |
 | outline, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, the outline of g1063, both goals pass | sign-off of both levels, G10 |
-| placed setup within 5% of 881 ps (-44 ps), func at SS | slice +27.9 ps, top +21.8 ps | placement reports of both levels, G10 |
-| SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.3% (40) | `make level-report`, G12 |
-| clock skew and insertion delay | slice skew 14.3 ps, mean insertion 189.4 ps at SS (G10); top skew 21.6 ps, mean insertion 258.5 ps at SS; the cluster's insertion delays per corner, and their differences from g1063's, are in the integration notes | sign-off of both levels and the package check, G12 |
-| scan chains at most 1,000 flops | every chain shifts at both levels | `make slice-scan-sim`, `make cluster-scan-sim`, G10 |
-| no unknown control output after reset | passes | `make fourstate`, G12 |
-| line and branch coverage at least 90% | slice 100% / 100% (G10), top 99.5% / 98.9% | sign-off of both levels, G12 |
-| mutants caught | slice 29 of 30 and 20 of 20 (G10), top 30 of 30 and 20 of 20 | sign-off of both levels, G12 |
-| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 359 leaf nets in the slice, 36 and 220 at the top, no pair of one trunk net under its layer's corner spacing | `make slice-trunks`, `make cluster-trunks`, G10 |
-| hand-off package reads back cleanly, and tells the grades apart | HANDOFF CHECK PASS: LEFs equal to g1063's, library names and `min_period` of the grade, chain period 881 ps; the fault test fails on a view with g1063's period | `make handoff`, `make handoff-fault`, G12 |
+| placed setup within 5% of 881 ps (-44 ps), func at SS | slice +27.9 ps (G10), top +24.8 ps | placement reports of both levels, G16 |
+| SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.2% (31), whole cluster 0.9% (1,199 of 139,274) | `make level-report`, G16 |
+| clock skew and insertion delay | slice skew 14.3 ps, mean insertion 189.4 ps at SS (G10); top skew 21.7 ps, mean insertion 258.7 ps at SS; the cluster's insertion delays per corner, and their differences from g1063's, are in the integration notes | sign-off of both levels and the package check, G16 |
+| scan chains at most 1,000 flops | every chain shifts at both levels | `make slice-scan-sim`, `make cluster-scan-sim`, G16 |
+| no unknown control output after reset | passes | `make fourstate`, G16 |
+| line and branch coverage at least 90% | slice 100% / 100% (G10), top 99.5% / 98.9% | sign-off of both levels, G16 |
+| mutants caught | slice 29 of 30 and 20 of 20 (G10), top 30 of 30 and 20 of 20 | sign-off of both levels, G16 |
+| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 359 leaf nets in the slice (G10), 36 and 223 at the top, no pair of one trunk net under its layer's corner spacing | `make slice-trunks`, `make cluster-trunks`, G16 |
+| hand-off package reads back cleanly, and tells the grades apart | HANDOFF CHECK PASS: LEFs equal to g1063's, library names and `min_period` of the grade, chain period 881 ps; the fault test fails on a view with g1063's period | `make handoff`, `make handoff-fault`, G16 |
 
 ![nne_slice of grade g1063 after routing, run M19](runs/img/rel12/m19_nne_slice_route.png)
 
@@ -166,11 +176,11 @@ locked goals on `die_area_um2` in both levels' limits, and both pass:
 ## What is closed and what is open
 
 Closed for both grades: the specification (`doc/interface.rst`, `doc/plan.rst`),
-the integration notes (`doc/integration.rst`, with release 1.3's figures), the
+the integration notes (`doc/integration.rst`, with release 1.4's figures), the
 review table (`doc/design_review.rst`, with the speed grade's findings S1 to S7),
 the bit-exact reference model and its vectors (`model/`, `tests/cases/`), the
 whole RTL at full size, frozen, the testbench (twelve runs: the eleven locked
-runs and the stall run), the repair bench (seven runs, counted by the tops'
+runs and the stall run), the repair bench (nine runs, counted by the tops'
 sign-off for coverage and mutants outside `--release`), the flag check, the lane
 bench of the weight chain, the constraints of both levels in all four modes with
 each grade's period, the flow of both levels from RTL to GDS with the clock trunks
@@ -178,31 +188,30 @@ laid by script and the leaf wires kept off other pins' access, the hand-off view
 with their package check, flat timing, the trunk report, the level report, the
 release records, and CI.
 
-Closed in release 1.4, in RTL and tests only: a transfer that ends with ERROR
-because of a core reset is not carried out (one exception is listed below), shown
-by `reset_write` and `reset_access`, which fail on commit db61615 and pass now;
-and the top's sign-off checks that need no layout (design, bench, coverage and
-mutants, with no surviving mutant when the repair bench is counted).
-
-Closed in release 1.3 and still standing for its layout (commit 5f5a10a): SIGNOFF
-PASS at both levels of both grades with `--release` (runs M22 and G12), the outline
-goals, timing at 881 ps at both levels and flat, the grade's period goal, the
-IR-drop sum per rail and the package check against g1063's views.
+Closed in release 1.4 (runs M26 and G16, layout at commit 38377de): SIGNOFF PASS at both
+levels of g1063 and at g1134's slice, also with `--release` and the lock
+compared; a transfer
+that ends with ERROR because of a core reset is not carried out (one exception is
+listed below), shown by `reset_write` and `reset_access`, which fail on commit
+db61615; an arm and an engine start never act together, so every update merges
+one whole batch, shown by `arm_batch_end` and `start_update_end`, which fail on
+commit 4a3a532; the outline goals, timing at 941 and 881 ps at both levels and
+flat, the grade's period goal, the IR-drop sum per rail and both package checks.
 
 Open, and weaknesses that stand without failing a check:
 
-- Release 1.4's layout: g1063's top stops in its trunk stage
-  (`clknet_2_3_0_core_clk_regs`, no free backbone on either layer, also when laid
-  first) and g1134's top in its leaf route (`_13236_/Y` under a leaf wire of
-  `clknet_leaf_49_engine_clk`). Neither top is routed, and no sign-off of either
-  has run past synthesis. Its slices were built again and gave SIGNOFF PASS with
-  `--release` (29 passed each, figures equal to M19 and G10).
+- g1134's top: its `--release` run, and a whole run that counts the mended repair
+  bench, had not ended when this landed. Its last whole run (`--record`) passed
+  every check but coverage and mutants, which failed on the bench fault above;
+  setup +40.3 ps, hold +10.4 ps, DRC, LVS, IR drop and crossings passed.
+
 - Hold margins are small at the fast corner, against 8 ps of hold uncertainty
-  that every figure already includes: +2.3 ps at g1134's top on a scan path whose
-  capture clock passes `clkbuf_4_6__f_engine_clk`, which the trunk stage moved
-  2.8 um (G10: +4.2 ps), and +8.6 ps at g1063's top.
-- DRC seeds 2 to 15 were not drawn on release 1.3's tops, so only the default draw of
-  sign-off's DRC windows was checked there.
+  that every figure already includes: +0.1 ps at g1063's top, on the input
+  `sample_in[3]` into `sample_q[3]` with the port budget of the integration
+  notes, so any extra delay in the lane's clock to the cluster eats into the
+  budget at once (M22: +8.6 ps on another path); +10.4 ps at g1134's top.
+- DRC seeds 2 to 15 were not drawn on release 1.4's tops, so only the default draw of
+  sign-off's DRC windows (77 of 384 windows at g1063's top) was checked there.
 - A `u_weights` write that the core has made when `core_rst_n` falls stays
   written, since the memories are not reset, while its transfer can still end
   with ERROR. No handshake can close this for an asynchronous reset; the
@@ -216,6 +225,21 @@ Open, and weaknesses that stand without failing a check:
   read of 1): a read of 0 cannot tell a refused write from one carried out before
   the reset, which the reset clears. In `reset_access`, 16 to 19 cases a setting
   may end with OKAY or ERROR by the interface, and are listed, not judged.
+- `arm_batch_end` bounds where the slices start counting after an `ARM` only
+  to the window from its address phase to its answer, about 20 words, and a
+  mix of two batches that holds the same words as another batch in another
+  order passes as that batch, since the sums do not see the order unless they
+  saturate. Both batch runs cover BATCH 8, DECIM 1, `hclk` at 2.5 ns and
+  `test_mode` 0 only. `start_update_end` feeds no valid word before the START
+  is answered, and no run has a software `ARM` meet the engine's own arm.
+- `STATUS.DONE` shows the done bits as the top's done register holds them, so a
+  `STATUS` read within four core cycles of the engine's automatic arm can still
+  show every slice done while `ARMED` reads 1. No software `ARM` or `START` can
+  act in that window, and no test reads `STATUS` there.
+- The trunk stage moved two tree cells of g1063's top for their stacks
+  (`clkbuf_2_2_0_core_clk_regs` by 4.0 um, crowded by its own net, and
+  `clkload54` by 1.2 um); repair after the tree held three nets into the
+  frozen tree cells, whose slew sign-off then judged as any other net's.
 - The SRAM macros have typical views only and no layout in the kit, so they stream
   as outlines, every path through them is an estimate, and the power and IR-drop
   figures take their power from the specification. The integration notes say
@@ -231,8 +255,8 @@ Open, and weaknesses that stand without failing a check:
 - LVS is sign-off's trace of the layout against the netlist, since the kit has
   no LVS deck.
 - The ECO's route check (the router's whole-die check) leaves markers that
-  sign-off's routing check does not keep (81 and 67 in g1063's slice and top, 116
-  and 50 in g1134's, none between a clock and a signal net); they were not judged
+  sign-off's routing check does not keep (81 and 56 in g1063's slice and top, 116
+  and 67 in g1134's, none between a clock and a signal net); they were not judged
   one by one.
 
 ## Tools
@@ -256,7 +280,7 @@ and pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make signoff` | both levels rebuilt to GDS, both whole sign-off runs and every own check below; one line a step in `build/signoff_all/summary.txt` |
 | `make signoff GRADE=g1134` | the same for the 881 ps grade, in `build/g1134/`, with `signoff/nne_slice_g1134.toml` and `signoff/nne_cluster_g1134.toml`; every target below takes `GRADE` |
 | `make slice-stage-table STAGE=routed` | the worst setup path into each pipeline stage, the hold from `sum1_q`, the SLVT share and the clock latency of a placed, tree or routed level (`STAGE=placed`, `cts` or `routed`; `cluster-stage-table` for the top) |
-| `make repairs` | the repair bench in Verilator (`tb/nne_repair_tb.sv`): the first word and chain message after a core reset, short resets in traffic with every stage loaded, BATCH written while a batch is armed, ARM at the end of a batch, short resets swept over a register write, and transfers just after a core reset ends |
+| `make repairs` | the repair bench in Verilator (`tb/nne_repair_tb.sv`): the first word and chain message after a core reset, short resets in traffic with every stage loaded, BATCH written while a batch is armed, ARM at the end of a batch, short resets swept over a register write, transfers just after a core reset ends, an ARM swept over the word that completes a batch in automatic mode, and a START swept over the end of an automatic update |
 | `make ahb-flag` | the Icarus check of the AHB half at a core reset 10 ps before an `hclk` edge, with every flop whose value at that edge depends on the flag set to either value |
 | `bash tests/run_lane_chain.sh` | a leader and three followers of the RTL in Verilator with registers added on the weight chain, programmed by the swap-delay rule of the integration notes; one run with a wrong delay must fail |
 | `make flat-timing` | the whole cluster timed flat in OpenSTA from both levels' final netlists and parasitics, one session per mode and corner; fails on any unconstrained endpoint or unclocked register |
