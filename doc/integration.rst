@@ -561,7 +561,8 @@ pins, ``hclk`` at 2.5 ns, scan shift at 10 ns, the port budgets in nanoseconds,
 the transition limits and the 12-cycle latency. The insertion delays, port arcs
 and slacks in this section come from run G16, the build of the grade in the same
 clean clone as run M26. Its package check found the LEF views of both levels to
-match g1063's in size, pins and obstruction layers.
+match g1063's in size, pins and obstruction layers. Both levels of the grade pass
+sign-off with ``--release`` in that run (``runs/reports/rel14/release_verdicts.txt``).
 
 A lane uses one grade for all its clusters. Its timing must read the package of
 that grade, and its clock tree is balanced from that grade's views, because each

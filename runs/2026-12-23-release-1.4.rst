@@ -340,7 +340,7 @@ read setup +84.6 ps and hold +1.2 ps, G16's +46.0 and +10.5 ps.
    * - ``nne_cluster_g1134``
      - stopped after 116 s, to make room for the ``--record`` run
      - SIGNOFF FAIL, 27 passed, coverage and mutants failed: ``reset_first`` of the repair bench at 881 ps (below); rows written
-     - the second ``--release`` run failed on record alone; the run after ``--record`` was running when this record landed
+     - SIGNOFF PASS, 30 passed (the fourth run; the second failed on record alone)
 
 M26's top failed only the record check in ``make signoff``, on figures that the
 release moved, and G16's second ``--release`` run of the top, started beside
@@ -378,7 +378,11 @@ assumed. The offsets of ``reset_first`` and ``reset_short`` are now scaled to th
 period (commit ef8cc24), and ``tests/run_repairs.sh`` runs both at 941 and
 881 ps; every repair run passes at both periods, ``batch_armed``, ``arm_end``
 and ``reset_release`` included. The bench is not part of the layout, so the
-layout stands.
+layout stands. With the mended bench, ``signoff run
+signoff/nne_cluster_g1134.toml --only design,bench,mutants,coverage`` passed
+(4 passed, no surviving mutant), and the top's ``--release`` run, which counts
+the main bench alone, gave SIGNOFF PASS with 30 passed. No whole run of G16's top
+outside ``--release`` counts the mended bench.
 
 .. list-table::
    :header-rows: 1
@@ -432,5 +436,6 @@ What was run, and what was not
   runs counted, passing with no survivor; builds M23 to M26 and G13 to G16 as
   above; ``make signoff`` of both grades, ``--record`` of both tops and
   ``--release`` of all four configurations.
-- Not run: DRC seeds beyond the default draw, and any test of a software
-  ``ARM`` meeting the engine's own arm.
+- Not run: DRC seeds beyond the default draw, any test of a software ``ARM``
+  meeting the engine's own arm, and a whole run of G16's top outside
+  ``--release`` with the mended repair bench.

@@ -591,7 +591,7 @@ tree and routing exist, so those columns read "not run".
    * - G16
      - f1ea3ff, 9a3af14, 38377de
      - both
-     - g1134 beside M26, same clone: the top's trunk laid in two sessions; slice ``--release`` SIGNOFF PASS, 29 passed; the top's ``--record`` run failed on coverage and mutants through the repair bench's ``reset_first`` at 881 ps (a bench fault, mended in ef8cc24); the top's ``--release`` run was open when this row landed
+     - g1134 beside M26, same clone: the top's trunk laid in two sessions; slice ``--release`` SIGNOFF PASS, 29 passed; the top's ``--record`` run failed on coverage and mutants through the repair bench's ``reset_first`` at 881 ps (a bench fault, mended in ef8cc24); ``--only design,bench,mutants,coverage`` with the mended bench PASS; the top's ``--release`` SIGNOFF PASS, 30 passed
      - +30.0 (slice), +40.3 (top)
      - 0
      - +7.1 (slice), +10.4 (top, FF)

@@ -23,22 +23,21 @@ has the same floorplan, is in [Status](#status).
 
 ## Status
 
-**Release 1.4 (runs M26 and G16, layout built at commit 38377de) is signed off
-in g1063; in g1134 its top's `--release` run is still open.** Both levels of
-g1063 and g1134's slice gave SIGNOFF PASS with `--release` and the lock compared.
-`make signoff` passed every step but the top's own sign-off run in both grades:
-the package check and its fault test, flat timing, the level report, the trunk
-reports, the floorplan checks, the scan shift runs and the four-state run. Its top
-run failed on the record check alone in g1063, on figures that the release moved,
-and was stopped in g1134 to make room; the `--record` run of g1063's top, itself a
-whole sign-off run, then gave SIGNOFF PASS. g1134's `--record` run wrote its rows
-but failed on coverage and mutants: the repair bench's `reset_first` took offsets
-into a cycle that lie past the next edge at 881 ps, a fault of the bench that
-commit ef8cc24 mends; the top's sign-off `--only design,bench,mutants,coverage`
-with the mended bench, and the top's `--release` run (which counts the main bench
-alone), were running when this landed. g1134's level report, which reads the
-top's IR drop from the stopped run, passed when run again on the `--record`
-run's folder (`LEVEL_CLUSTER_SIGNOFF`)
+**Release 1.4 (runs M26 and G16, layout built at commit 38377de) is signed off.**
+Both levels of both grades gave SIGNOFF PASS with `--release` and the lock
+compared (`runs/reports/rel14/release_verdicts.txt`). `make signoff` passed every
+step but the top's own sign-off run in both grades: the package check and its
+fault test, flat timing, the level report, the trunk reports, the floorplan
+checks, the scan shift runs and the four-state run. Its top run failed on the
+record check alone in g1063, on figures that the release moved, and was stopped
+in g1134 to make room; the `--record` run of g1063's top, itself a whole sign-off
+run, then gave SIGNOFF PASS. g1134's `--record` run wrote its rows but failed on
+coverage and mutants: the repair bench's `reset_first` took offsets into a cycle
+that lie past the next edge at 881 ps, a fault of the bench that commit ef8cc24
+mends. With the mended bench the top's `--only design,bench,mutants,coverage`
+passed at 881 ps. g1134's level report, which reads the top's IR drop from the
+stopped run, passed when run again on the `--record` run's folder
+(`LEVEL_CLUSTER_SIGNOFF`)
 (`runs/2026-12-23-release-1.4.rst`). The
 layout was built from one clean clone of commit f1ea3ff with `build/` empty, into
 which commits 9a3af14 and 38377de were pulled before the tops were routed again;
@@ -189,8 +188,7 @@ with their package check, flat timing, the trunk report, the level report, the
 release records, and CI.
 
 Closed in release 1.4 (runs M26 and G16, layout at commit 38377de): SIGNOFF PASS at both
-levels of g1063 and at g1134's slice, also with `--release` and the lock
-compared; a transfer
+levels of both grades, also with `--release` and the lock compared; a transfer
 that ends with ERROR because of a core reset is not carried out (one exception is
 listed below), shown by `reset_write` and `reset_access`, which fail on commit
 db61615; an arm and an engine start never act together, so every update merges
@@ -200,11 +198,11 @@ flat, the grade's period goal, the IR-drop sum per rail and both package checks.
 
 Open, and weaknesses that stand without failing a check:
 
-- g1134's top: its `--release` run, and a whole run that counts the mended repair
-  bench, had not ended when this landed. Its last whole run (`--record`) passed
-  every check but coverage and mutants, which failed on the bench fault above;
-  setup +40.3 ps, hold +10.4 ps, DRC, LVS, IR drop and crossings passed.
-
+- g1134's top has no whole sign-off run outside `--release` that counts the
+  mended repair bench: its `--record` run failed on coverage and mutants through
+  the bench fault above, and the checks that the fault touched were run again
+  alone (`--only design,bench,mutants,coverage`, PASS), beside its `--release`
+  run (SIGNOFF PASS, which counts the main bench alone).
 - Hold margins are small at the fast corner, against 8 ps of hold uncertainty
   that every figure already includes: +0.1 ps at g1063's top, on the input
   `sample_in[3]` into `sample_q[3]` with the port budget of the integration
