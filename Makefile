@@ -197,6 +197,11 @@ cluster-trunks: $(cluster_eco)
 flat-timing: $(slice_views) $(cluster_eco)
 	bash scripts/flat_timing.sh
 
+# flat timing's slew check on a copy of the top's SPEF in which one clock net's
+# resistances are raised twentyfold, which must fail on a clock pin's slew
+flat-slew-fault: $(slice_views) $(cluster_eco)
+	python3 scripts/test_flat_slew.py
+
 # utilization, spine and channel, SLVT share and mode derates of both final databases
 level-report: $(slice_finish) $(cluster_finish)
 	python3 scripts/level_report.py
@@ -244,4 +249,4 @@ repairs:
 ahb-flag:
 	bash tests/run_ahb_flag.sh $(RTL) $(BUILD)/ownchecks/ahb_flag
 
-.PHONY: slice-scan-sim cluster-scan-sim fourstate repairs ahb-flag slice-stage-table cluster-stage-table
+.PHONY: slice-scan-sim cluster-scan-sim fourstate repairs ahb-flag slice-stage-table cluster-stage-table flat-slew-fault

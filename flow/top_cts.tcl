@@ -120,10 +120,134 @@ foreach {iterm branch} $memory_clocks {
     puts "top_cts: [[$iterm getInst] getName]/clk on $branch, fed from [$feed getName], the net of [$best getName]"
     incr index
 }
+
 detailed_placement
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $trunk_lower
+
+# A clock port whose net is over the target drives only a buffer at its pin
+# from then on, a BUFx16f that the loop below may size up. The SDC's driving
+# cell (BUFx4) then sees a short wire, and the buffer drives the run from the
+# south edge to the tree's root.
+set core_box [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc port_clock_buffer {port} {
+    global block core_box row_height
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq "" || [$bpin getPlacementStatus] eq "NONE"} {
+        error "top_cts: clock port $port has no placed pin"
+    }
+    set box [$bpin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer [odb::dbInst_create $block $master clkbuf_port_$port]
+    set feed [odb::dbNet_create $block clknet_port_$port]
+    $feed setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feed
+    set x [expr {max([$core_box xMin], min([$core_box xMax] - [$master getWidth], $pin_x - [$master getWidth] / 2))}]
+    set y [expr {max([$core_box yMin], min([$core_box yMax] - $row_height, $pin_y - $row_height / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "top_cts: $port drives clkbuf_port_$port at its pin, which drives [llength $loads] loads"
+}
+
+# Clock pins over the target on estimated wires get a stronger driver, the
+# next size of the same buffer, or a port buffer, until none is over or no
+# size is left. The timer applies the SDC's clock-path limit to no pin of the
+# tree, so each input on a clock net is read by itself. The estimate takes
+# every clock wire on the lower trunk layer, whereas the laid trunks climb
+# through via stacks to the pins and run as backbone and teeth: in runs M27
+# and G17 the sinks of the level-2 trunks read up to 7.8 ps above their
+# estimate on the extracted wires, so the target stands 13 ps below the clock
+# paths' limit of 50 ps.
+proc clock_slew_drivers {target_ps} {
+    estimate_parasitics -placement
+    set scale [expr {[sta::unit_scale time] * 1e12}]
+    set drivers {}
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set over 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                error "top_cts: clock pin $name is not in the timer"
+            }
+            set slew [expr {[get_property $pin slew_max] * $scale}]
+            if {$slew > $target_ps} {
+                lappend pins $name $slew
+                set over 1
+            }
+        }
+        if {!$over} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [[$iterm getInst] getName]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                lappend drivers port:[$bterm getName]
+            }
+        }
+    }
+    return [list [lsort -unique $drivers] $pins]
+}
+set clock_slew_target 37.0
+set ladder {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+for {set round 1} {1} {incr round} {
+    lassign [clock_slew_drivers $clock_slew_target] drivers pins
+    foreach {name slew} $pins {
+        puts [format "top_cts: round %d, clock pin %s at %.1f ps" $round $name $slew]
+    }
+    set changed 0
+    foreach name $drivers {
+        if {[regexp {^port:(.+)$} $name -> port]} {
+            if {[$block findInst clkbuf_port_$port] ne "NULL"} {
+                puts "top_cts: round $round, $port has its port buffer already; its net stays over the target"
+                continue
+            }
+            port_clock_buffer $port
+            set changed 1
+            continue
+        }
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF\w+?)_(ASAP7_75t_\w+)$} $master -> size vt]} {
+            error "top_cts: clock driver $name is $master, not a buffer"
+        }
+        set index [lsearch -exact $ladder $size]
+        if {$index < 0} {
+            error "top_cts: clock driver $name is $master, not on the ladder $ladder"
+        }
+        if {$index == [llength $ladder] - 1} {
+            puts "top_cts: round $round, $name is $master already; its net stays over the target"
+            continue
+        }
+        set next [lindex $ladder [expr {$index + 1}]]_$vt
+        replace_cell $name $next
+        puts "top_cts: round $round, $name from $master to $next"
+        set changed 1
+    }
+    if {!$changed} break
+    detailed_placement
+}
+
+# port budgets again, from the tree as it now stands
 read_constraints
 set_wire_rc -clock -layer $trunk_lower
 estimate_parasitics -placement

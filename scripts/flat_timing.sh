@@ -83,6 +83,7 @@ figures=(setup_wns setup_tns setup_violations hold_wns hold_tns hold_violations
   untimed_cells untimed_connected unannotated_open unannotated_loaded partially_annotated
   unconstrained_endpoints unclocked_registers other_setup_findings
   clock_gates released_gate_pins released_gate_endpoints max_delay_endpoints
+  slew_violations clock_pins clock_slew_violations clock_slew_worst slew_worst_slack
   latency_top_mean latency_slice0_mean latency_slice1_mean latency_slice2_mean latency_slice3_mean)
 for check in setup hold; do
   for kind in inside crossing top; do
@@ -149,6 +150,11 @@ for mode in $modes; do
     done
 
     held=(untimed_connected unannotated_loaded partially_annotated unconstrained_endpoints unclocked_registers)
+    # pins over the least of Liberty's and the SDC's slew limits, clock paths at 50 ps
+    if below 0 "${value[slew_violations]}"; then
+      fail "$label: ${value[slew_violations]} pins over their slew limit (${value[clock_slew_violations]} of ${value[clock_pins]} clock pins over 50 ps, worst ${value[clock_slew_worst]} ps), worst ${value[slew_worst_pin]:-?} by ${value[slew_worst_slack]} ps, see $session/slew.txt"
+      result=FAIL
+    fi
     for figure in "${held[@]}"; do
       if below 0 "${value[$figure]}"; then
         fail "$label: $figure ${value[$figure]}"
@@ -161,12 +167,12 @@ for mode in $modes; do
       skew=$(awk -v t="${value[latency_top_mean]}" -v a="${value[latency_slice0_mean]}" -v b="${value[latency_slice1_mean]}" \
         -v c="${value[latency_slice2_mean]}" -v d="${value[latency_slice3_mean]}" 'BEGIN { printf "%+.1f", (a + b + c + d) / 4 - t }')
     fi
-    main_rows+=("$(printf '%-12s %-6s %9s %9s %5s %9s %9s %5s %8s %9s %7s %5s %8s %11s %9s  %s' "$mode" "$corner" \
+    main_rows+=("$(printf '%-12s %-6s %9s %9s %5s %9s %9s %5s %8s %9s %7s %5s %8s %11s %9s %6s %9s  %s' "$mode" "$corner" \
       "${value[setup_wns]}" "${value[setup_tns]}" "${value[setup_violations]}" \
       "${value[hold_wns]}" "${value[hold_tns]}" "${value[hold_violations]}" \
       "${value[unconstrained_endpoints]}" "${value[unclocked_registers]}" "${value[max_delay_endpoints]}" \
       "${value[released_gate_pins]}" \
-      "${value[unannotated_loaded]}" "${value[untimed_cells]}" "$skew" "$result")")
+      "${value[unannotated_loaded]}" "${value[untimed_cells]}" "$skew" "${value[slew_violations]}" "${value[clock_slew_worst]}" "$result")")
     kind_rows+=("$(printf '%-12s %-6s %9s %9s %9s %9s %9s %9s %13s' "$mode" "$corner" \
       "${value[setup_inside_slack]}" "${value[setup_crossing_slack]}" "${value[setup_top_slack]}" \
       "${value[hold_inside_slack]}" "${value[hold_crossing_slack]}" "${value[hold_top_slack]}" "${value[other_setup_findings]}")")
@@ -186,8 +192,8 @@ done
   done
   echo "constraints    $FLAT_SDC_DIR"
   echo
-  printf '%-12s %-6s %9s %9s %5s %9s %9s %5s %8s %9s %7s %5s %8s %11s %9s  %s\n' mode corner "setup WNS" "setup TNS" viol \
-    "hold WNS" "hold TNS" viol unconstr unclocked "max dly" gates unannot "no timing" "clock" result
+  printf '%-12s %-6s %9s %9s %5s %9s %9s %5s %8s %9s %7s %5s %8s %11s %9s %6s %9s  %s\n' mode corner "setup WNS" "setup TNS" viol \
+    "hold WNS" "hold TNS" viol unconstr unclocked "max dly" gates unannot "no timing" "clock" slew "clk slew" result
   printf '%s\n' "${main_rows[@]}"
   echo
   echo "Worst slack by kind of path: inside one slice, crossing the slice edge, top only"
@@ -209,6 +215,8 @@ done
   echo "no timing: instances without Liberty, which must connect to no net (filler and tap cells)."
   echo "clock: mean core_clk latency of the slices' registers less that of the top's registers."
   echo "check_setup: other findings, listed in each session's check_setup.txt."
+  echo "slew: pins over the least of Liberty's and the SDC's slew limits (clock paths 50 ps, data paths 80 ps),"
+  echo "each a failure, listed in each session's slew.txt. clk slew: the worst slew at an input pin in the clock network, ps."
   echo "Port delays count from the mean clock arrival at the top's own registers, as in the top's sign-off."
   echo "The memories have a typical Liberty view only, so paths through them are estimates."
   echo

@@ -371,5 +371,75 @@ foreach level {top 0 1 2 3} {
     record latency_${name}_max [ps [tcl::mathfunc::max {*}$values]]
 }
 
+# Slew against the least of Liberty's and the SDC's limits at each pin, whose
+# SDC holds clock paths to 50 ps and data paths to 80 ps (flow/long_life.tcl).
+# The timer's own check holds every pin to the data paths' limit and Liberty's,
+# and no pin of the clock tree to the clock paths' limit, so each input pin in
+# the clock network is also read by itself against that limit. Every line of
+# the timer's report must be a heading or a pin; the pins over their limit go
+# to slew.txt.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 5
+set text [sta::redirect_string_end]
+set scale [expr {[sta::unit_scale time] * 1e12}]
+set slew_file [open $out/slew.txt w]
+puts $slew_file "pins over their slew limit, $mode $corner (ps: pin limit slew slack)"
+set over {}
+foreach line [split $text \n] {
+    set line [string trimright $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line]
+            || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit slew slack verdict]} {
+        error "flat_timing: unparsed slew line: $line"
+    }
+    if {$verdict eq "VIOLATED"} {
+        dict set over $pin [list [expr {$limit * $scale}] [expr {$slew * $scale}] [expr {$slack * $scale}]]
+    }
+}
+set clock_limit_ps $::long_life::clock_limit_ps
+set clock_pins 0
+set clock_slew_over 0
+set clock_slew_worst 0.0
+foreach instance [sta::network_leaf_instances] {
+    set pins [$instance pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {![$pin is_load] || ![sta::is_clock $pin]} continue
+        incr clock_pins
+        set slew [expr {[get_property $pin slew_max] * $scale}]
+        set clock_slew_worst [expr {max($clock_slew_worst, $slew)}]
+        if {$slew <= $clock_limit_ps} continue
+        incr clock_slew_over
+        set name [get_full_name $pin]
+        set slack [expr {$clock_limit_ps - $slew}]
+        if {![dict exists $over $name] || $slack < [lindex [dict get $over $name] 2]} {
+            dict set over $name [list $clock_limit_ps $slew $slack]
+        }
+    }
+    $pins finish
+}
+if {$clock_pins == 0} {
+    error "flat_timing: no pin in the clock network"
+}
+set worst_slack 0.0
+set worst_pin none
+dict for {name figures} $over {
+    lassign $figures limit slew slack
+    if {$slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_pin $name
+    }
+}
+foreach {name figures} [lsort -real -index {1 2} -stride 2 $over] {
+    puts $slew_file [format "%-60s %7.2f %7.2f %7.2f" $name {*}$figures]
+}
+close $slew_file
+record slew_violations [dict size $over]
+record clock_pins $clock_pins
+record clock_slew_violations $clock_slew_over
+record clock_slew_worst [format %.2f $clock_slew_worst]
+record slew_worst_slack [format %.2f $worst_slack]
+record slew_worst_pin $worst_pin
+
 record complete 1
 close $results

@@ -75,6 +75,7 @@ step fourstate make fourstate GRADE="$grade"
 step slice_trunks make slice-trunks GRADE="$grade" THREADS="$threads"
 step cluster_trunks make cluster-trunks GRADE="$grade" THREADS="$threads"
 step flat_timing make flat-timing GRADE="$grade" THREADS="$threads"
+step flat_slew_fault make flat-slew-fault GRADE="$grade" THREADS="$threads"
 step level_report make level-report GRADE="$grade" THREADS="$threads"
 
 echo
