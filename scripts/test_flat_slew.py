@@ -3,8 +3,8 @@
 
 Writes a copy of the top's SPEF in which every resistance of one clock net is
 multiplied by a factor, runs flat timing on it for one mode and corner, and
-passes only if that run fails on slew and lists a pin held to the clock paths'
-limit of 50 ps. Exit 0: the check failed as it should; 1: it did not;
+passes only if that run fails on slew and lists a load pin of that net among
+the pins over the clock paths' limit of 50 ps. Exit 0: the check failed as it should; 1: it did not;
 2: the test could not run.
 """
 import os
@@ -33,11 +33,15 @@ spef_out = os.path.join(out, "top_fault.spef")
 with open(spef_in) as handle:
     lines = handle.read().split("\n")
 names = {net}
+name_map = {}
 for line in lines:
     match = re.match(r"^(\*\d+)\s+(\S+)$", line)
-    if match and match.group(2).replace("\\", "") == net:
-        names.add(match.group(1))
+    if match:
+        name_map[match.group(1)] = match.group(2).replace("\\", "")
+        if name_map[match.group(1)] == net:
+            names.add(match.group(1))
 scaled = 0
+loads = set()
 inside = False
 section = ""
 written = []
@@ -47,6 +51,9 @@ for line in lines:
         section = ""
     elif line.startswith("*END"):
         inside = False
+    elif inside and line.startswith("*I ") and line.split()[2] == "I":
+        instance, pin = line.split()[1].rsplit(":", 1)
+        loads.add(f"{name_map.get(instance, instance)}/{pin}")
     elif inside and line.startswith("*RES"):
         section = "res"
     elif inside and line.startswith("*") and not line.startswith("*RES"):
@@ -58,8 +65,8 @@ for line in lines:
             line = " ".join(fields)
             scaled += 1
     written.append(line)
-if scaled == 0:
-    cannot(f"no resistance of {net} in {spef_in}")
+if scaled == 0 or not loads:
+    cannot(f"no resistance or no load of {net} in {spef_in}")
 with open(spef_out, "w") as handle:
     handle.write("\n".join(written))
 print(f"test_flat_slew: {scaled} resistances of {net} times {factor:g} in {spef_out}")
@@ -75,11 +82,12 @@ if run.returncode == 0:
     print("test_flat_slew: FAIL, flat timing passed on the faulty SPEF")
     sys.exit(1)
 clock_rows = [line for line in listed.split("\n")[1:] if len(line.split()) == 4 and line.split()[1] == "50.00"]
-if not failure or not clock_rows:
-    print("test_flat_slew: FAIL, flat timing failed, but not on a clock pin's slew:")
+faulted = [line for line in clock_rows if line.split()[0] in loads]
+if not failure or not faulted:
+    print(f"test_flat_slew: FAIL, flat timing did not list a load of {net} ({' '.join(sorted(loads))}) over 50 ps:")
     print("\n".join(line for line in summary.split("\n") if "FAIL" in line))
     sys.exit(1)
 print(failure[0].strip())
-print(f"test_flat_slew: PASS, flat timing failed on slew as it should; pins listed in {slew_file}:")
-print(listed.strip())
+print(f"test_flat_slew: PASS, flat timing listed the loads of {net} over 50 ps as it should ({slew_file}):")
+print("\n".join(faulted))
 sys.exit(0)
