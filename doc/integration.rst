@@ -11,12 +11,12 @@ beyond those.
 The cluster comes in two speed grades, ``g1063`` (941 ps) and ``g1134`` (881 ps),
 with the same function, pins, outline and power grid. The sections below describe
 g1063, and `Speed grade g1134`_ gives what differs for the other grade. Figures
-marked as from the current build are those of release 1.4, whose two grades were
-built from one clean clone (commit 38377de, as the manifests give), g1063 as run
-M26 and g1134 as run G16. They are taken from the reports of the two packages' hand-off checks
-(`Rebuilding the views`_), ``runs/reports/rel14/m26_handoff_check.txt`` and
-``runs/reports/rel14/g16_handoff_check.txt``, and from the packages' manifests
-(``runs/reports/rel14/m26_manifest.txt`` and ``g16_manifest.txt``). Both checks
+marked as from the current build are those of release 1.5, whose two grades were
+built in one checkout from an empty build folder (commit d6d493c, as the manifests
+give), g1063 as run M28 and g1134 as run G18. They are taken from the reports of the two packages' hand-off checks
+(`Rebuilding the views`_), ``runs/reports/rel15/m28_handoff_check.txt`` and
+``runs/reports/rel15/g18_handoff_check.txt``, and from the packages' manifests
+(``runs/reports/rel15/m28_manifest.txt`` and ``g18_manifest.txt``). Both checks
 passed. The clock trunks of both levels are laid by script (Crinoid-NNE plan,
 Clocking). The figures change with every rebuild of the clock trees and are
 refreshed from these reports.
@@ -212,32 +212,32 @@ carry no derate.
      - hold (ps)
      - clock to output (ps)
    * - ``sample_in``, ``sample_valid``
-     - -65.9
-     - 158.7
+     - -88.8
+     - 171.1
      -
    * - ``soft_out``, ``soft_valid``
      -
      -
-     - 415.3 to 463.1
+     - 439.7 to 487.4
    * - ``wchain_in_data``, ``wchain_in_valid``
-     - -79.5
-     - 131.7
+     - -98.3
+     - 155.6
      -
    * - ``wchain_out_data``, ``wchain_out_valid``
      -
      -
-     - 351.0 to 406.9
+     - 378.6 to 434.4
    * - AHB-Lite inputs
-     - 133.3
-     - 8.8
+     - 130.6
+     - 9.1
      -
    * - AHB-Lite outputs
      -
      -
-     - 175.5 to 209.5
+     - 174.9 to 210.8
 
-The SS view also gives ``scan_en`` a setup arc of 2,304.5 ps and ``core_rst_n`` one
-of 369.1 ps. In functional use ``scan_en`` and ``test_mode`` are held at 0 by case
+The SS view also gives ``scan_en`` a setup arc of 2,283.5 ps and ``core_rst_n`` one
+of 348.0 ps. In functional use ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis, so their arcs apply in the shift modes only, at 10 ns. ``core_rst_n`` is
 timed as an asynchronous input with the maximum delay above.
 
@@ -273,46 +273,46 @@ text by more than 0.01 ps.
      - netlist max (ps)
    * - SS
      - ``core_clk``
-     - 210.6 / 230.2
-     - 250.5 / 273.6
-     - 210.6 / 230.2
-     - 250.5 / 273.6
+     - 234.8 / 258.8
+     - 275.9 / 303.8
+     - 234.8 / 258.8
+     - 275.9 / 303.8
    * - SS
      - ``hclk``
-     - 62.0 / 68.0
-     - 68.6 / 74.0
-     - 62.0 / 68.0
-     - 68.6 / 74.0
+     - 61.8 / 67.8
+     - 68.5 / 74.0
+     - 61.8 / 67.8
+     - 68.5 / 74.0
    * - TT
      - ``core_clk``
-     - 157.2 / 166.2
-     - 193.4 / 204.0
-     - 157.2 / 166.2
-     - 193.4 / 204.0
+     - 176.3 / 186.6
+     - 213.0 / 225.5
+     - 176.3 / 186.6
+     - 213.0 / 225.5
    * - TT
      - ``hclk``
-     - 46.6 / 48.9
-     - 51.3 / 53.6
-     - 46.6 / 48.9
-     - 51.3 / 53.6
+     - 46.4 / 48.7
+     - 51.3 / 53.5
+     - 46.4 / 48.7
+     - 51.3 / 53.5
    * - FF
      - ``core_clk``
-     - 126.6 / 130.8
-     - 160.3 / 165.9
-     - 126.6 / 130.8
-     - 160.3 / 165.9
+     - 142.9 / 147.4
+     - 177.0 / 183.3
+     - 142.9 / 147.4
+     - 177.0 / 183.3
    * - FF
      - ``hclk``
-     - 38.0 / 38.8
-     - 41.8 / 42.9
-     - 38.0 / 38.8
-     - 41.8 / 42.9
+     - 37.8 / 38.7
+     - 41.8 / 42.8
+     - 37.8 / 38.7
+     - 41.8 / 42.8
 
-Release 1.4 moved the top's clock trees of both grades, because its RTL changed.
-Against release 1.3 (runs M22 and G12), every ``core_clk`` figure above and in
-`Speed grade g1134`_ moved by at most 2.4 ps and every ``hclk`` figure by at most
-0.8 ps. A lane's clock tree is therefore balanced from the views of the release
-that its timing reads.
+Release 1.5 rebuilt the top's clock trees of both grades, with a buffer added at
+the ``core_clk`` port pin and several tree buffers sized up. Every ``core_clk``
+insertion delay above and in `Speed grade g1134`_ is larger than in release 1.4
+(runs M26 and G16), while the ``hclk`` figures hardly changed. A lane's clock tree
+is therefore balanced from the views of the release that its timing reads.
 
 Resets
 ------
@@ -378,23 +378,23 @@ uncertainty.
      - setup slack (ps)
      - hold slack (ps)
    * - SS
-     - 351.0 to 406.9
-     - -79.5
-     - 131.7
-     - 585.6
-     - 211.2
+     - 378.6 to 434.4
+     - -98.3
+     - 155.6
+     - 577.0
+     - 215.0
    * - TT
-     - 257.5 to 294.7
-     - -68.3
-     - 105.3
-     - 686.6
-     - 144.1
+     - 279.9 to 316.9
+     - -84.3
+     - 124.9
+     - 680.4
+     - 147.0
    * - FF
-     - 203.3 to 231.1
-     - -59.8
-     - 92.0
-     - 741.7
-     - 103.3
+     - 223.1 to 250.4
+     - -74.4
+     - 109.6
+     - 737.1
+     - 105.4
 
 The first cluster of a lane is the leader (``CTRL.LEADER`` = 1). It ignores
 ``wchain_in``, whose pins the lane ties to 0, and its engine drives the chain. The
@@ -511,16 +511,16 @@ rails.
 The static IR-drop limit of 2.5% of the supply is split as 1.0% inside a slice,
 from its M6 pins to its rails, and 1.5% at the top, from the M9 straps to the
 slices' pins and the top's rails (Crinoid-NNE plan, Power grid). The shares are
-counted against the SS supply of 0.63 V. In run M26, sign-off measured the largest
+counted against the SS supply of 0.63 V. In run M28, sign-off measured the largest
 drop on ``VDD``, 3.91 mV in the slice (0.62%) and 6.74 mV at the top (1.07%). Sign-off states the same drops against the typical 0.70 V, as 0.56%
 and 0.96%. The two drops add, and their sum is 1.69% on ``VDD`` and 1.55% on
-``VSS`` (``make level-report``, run M26). The two shares take the whole 2.5% from
+``VSS`` (``make level-report``, run M28). The two shares take the whole 2.5% from
 the cluster's M9 straps to any cell, however, so no share of the limit is left to
 the lane. The lane's own drop above M9 comes on top and must be budgeted by the
 chip.
 
 With the testbench's workload at the typical corner, the top's sign-off of run
-M26 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
+M28 gives 110 mW for the cluster, of which 98 mW is in the four slices. The
 SRAMs are counted at the specification's 2 or 3 mW each, so the power and the
 IR-drop figures are estimates.
 
@@ -559,15 +559,16 @@ The grade ``g1134`` is the cluster for 113.4375 GBd lanes. ``core_clk`` runs at
 is as in g1063: the pins and their layers, the outline, the power grid and its
 pins, ``hclk`` at 2.5 ns, scan shift at 10 ns, the port budgets in nanoseconds,
 the transition limits and the 12-cycle latency. The insertion delays, port arcs
-and slacks in this section come from run G16, the build of the grade in the same
-clean clone as run M26. Its package check found the LEF views of both levels to
-match g1063's in size, pins and obstruction layers. Both levels of the grade pass
-sign-off with ``--release`` in that run (``runs/reports/rel14/release_verdicts.txt``).
+and slacks in this section come from run G18, the build of the grade in the same
+checkout as run M28. Its package check found the LEF views of both levels to
+match g1063's in size, pins and obstruction layers. Both levels of the grade passed
+sign-off with ``--release`` in run G16 of release 1.4
+(``runs/reports/rel14/release_verdicts.txt``).
 
 A lane uses one grade for all its clusters. Its timing must read the package of
 that grade, and its clock tree is balanced from that grade's views, because each
 grade builds its own trees. The insertion delays of g1134, without derate, rise
-and fall, and their difference from g1063's (g1134 less g1063, runs G16 and M26)
+and fall, and their difference from g1063's (g1134 less g1063, runs G18 and M28)
 are below. The check takes each difference before rounding, so it may differ by
 0.1 ps from the difference of the rounded figures.
 
@@ -584,49 +585,49 @@ are below. The check takes each difference before rounding, so it may differ by
    * - ``nne_cluster``
      - SS
      - ``core_clk``
-     - 212.6 / 232.2
-     - 251.1 / 273.4
-     - +2.0 / +1.9
-     - +0.6 / -0.1
+     - 235.3 / 259.6
+     - 276.0 / 303.4
+     - +0.5 / +0.8
+     - +0.1 / -0.4
    * - ``nne_cluster``
      - SS
      - ``hclk``
      - 62.3 / 68.2
      - 68.9 / 74.3
-     - +0.3 / +0.2
-     - +0.3 / +0.2
+     - +0.4 / +0.4
+     - +0.4 / +0.3
    * - ``nne_cluster``
      - TT
      - ``core_clk``
-     - 158.6 / 167.6
-     - 193.7 / 203.8
-     - +1.4 / +1.4
-     - +0.2 / -0.2
+     - 176.8 / 187.4
+     - 213.2 / 225.4
+     - +0.5 / +0.8
+     - +0.1 / -0.1
    * - ``nne_cluster``
      - TT
      - ``hclk``
      - 46.7 / 48.9
      - 51.4 / 53.6
+     - +0.3 / +0.2
      - +0.1 / +0.1
-     - +0.1 / +0.0
    * - ``nne_cluster``
      - FF
      - ``core_clk``
-     - 127.7 / 131.9
-     - 160.5 / 165.9
-     - +1.0 / +1.1
-     - +0.2 / +0.0
+     - 143.4 / 148.1
+     - 177.4 / 183.6
+     - +0.5 / +0.7
+     - +0.4 / +0.3
    * - ``nne_cluster``
      - FF
      - ``hclk``
      - 37.9 / 38.7
-     - 41.7 / 42.7
+     - 41.8 / 42.8
+     - +0.1 / +0.0
      - -0.0 / -0.1
-     - -0.1 / -0.1
 
 The largest setup and hold values and the clock-to-output range at 4 fF in the SS
 view of g1134 are below, without derate. The same view gives ``scan_en`` a setup
-arc of 2,288.9 ps and ``core_rst_n`` one of 417.3 ps.
+arc of 2,265.5 ps and ``core_rst_n`` one of 392.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -636,29 +637,29 @@ arc of 2,288.9 ps and ``core_rst_n`` one of 417.3 ps.
      - hold (ps)
      - clock to output (ps)
    * - ``sample_in``, ``sample_valid``
-     - -67.4
-     - 142.1
+     - -88.6
+     - 179.0
      -
    * - ``soft_out``, ``soft_valid``
      -
      -
-     - 416.9 to 446.4
+     - 431.4 to 470.6
    * - ``wchain_in_data``, ``wchain_in_valid``
-     - -81.6
-     - 130.7
+     - -98.3
+     - 155.8
      -
    * - ``wchain_out_data``, ``wchain_out_valid``
      -
      -
-     - 353.2 to 388.9
+     - 375.8 to 412.8
    * - AHB-Lite inputs
-     - 133.9
-     - 10.0
+     - 136.0
+     - 10.8
      -
    * - AHB-Lite outputs
      -
      -
-     - 176.2 to 208.3
+     - 175.5 to 211.6
 
 The weight chain between two g1134 clusters, with the same clock arrival at both
 clock pins, no wire and no derate, leaves the slacks below at 881 ps with 28 ps of
@@ -674,27 +675,27 @@ setup and 8 ps of hold uncertainty.
      - setup slack (ps)
      - hold slack (ps)
    * - SS
-     - 353.2 to 388.9
-     - -81.6
-     - 130.7
-     - 545.7
-     - 214.5
+     - 375.8 to 412.8
+     - -98.3
+     - 155.8
+     - 538.5
+     - 212.1
    * - TT
-     - 259.2 to 283.1
-     - -70.2
-     - 104.7
-     - 640.1
-     - 146.5
+     - 276.8 to 301.6
+     - -84.9
+     - 124.8
+     - 636.3
+     - 144.0
    * - FF
-     - 204.8 to 222.2
-     - -61.5
-     - 91.6
-     - 692.3
-     - 105.3
+     - 219.9 to 237.8
+     - -75.1
+     - 109.5
+     - 690.3
+     - 102.5
 
-In the sign-off power run of G12 at 881 ps the cluster draws 115.7 mW and each
-slice 25.9 mW, against 110.0 mW and 24.6 mW for g1063 in run M22. The static IR
-drop of G12 sums to 1.75% on ``VDD`` and 1.60% on ``VSS``
+In the sign-off power run of G18 at 881 ps the cluster draws 115.8 mW and each
+slice 25.9 mW, against 110.1 mW and 24.6 mW for g1063 in run M28. The static IR
+drop of G18 sums to 1.75% on ``VDD`` and 1.60% on ``VSS``
 (``make level-report``), inside the 2.5% and inside each level's share. Both
 figures are estimates, for the reasons given in `Power`_.
 

@@ -505,9 +505,17 @@ The engine and ``u_batch`` run on a gated branch of ``core_clk``. The gate is an
 engine always receives its synchronous reset. In a follower it then closes. Its
 test enable is ``scan_en``, so the engine's flops shift with the rest.
 
-``core_clk`` enters at the south end of the spine and runs north on an M7 trunk to
-the crossing of spine and channel. M6 branches take it to the four slice clock
-pins, which lie at that crossing, and to the top's own sinks. Each slice clock pin
+``core_clk`` enters at the south end of the spine, where a buffer at the pin
+drives it north on an M7 trunk to the crossing of spine and channel. M6 branches
+take it to the four slice clock pins, which lie at that crossing, and to the top's
+own sinks. The timer applies the 50 ps clock-path slew limit to no pin of a
+propagated tree, so the top's tree stage reads every clock input itself and sizes
+up the driver of any net whose estimate exceeds 37 ps. The margin covers the laid
+trunks, whose sinks read up to 7.8 ps above their estimate on extracted wires.
+Flat timing reads every clock input of the cluster against the limit. Inside a
+slice, the 86 um of trunk from the slice's clock pin to its root take the root's
+input over 50 ps in the cluster, which stays open until the slice gets a buffer
+at its clock pin. Each slice clock pin
 is a sink that carries the slice's insertion delay from its timing view, so the top
 balances its flops against the slices' flops as one tree. Inside the slice the
 trunk runs on M5 and M6 from the clock pin. The SRAMs' clock pins hang on the

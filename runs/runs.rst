@@ -599,6 +599,50 @@ tree and routing exist, so those columns read "not run".
      - 0 (routing; DRC default draw)
      - slice 25,962 synthesized and 31,267 placed cells; top 10,941 and 14,206
      - `Release 1.4`_
+   * - M27
+     - working tree before d6d493c
+     - nne_cluster
+     - g1063, the top's clock-slew loop with a target of 40 ps: port buffer at ``core_clk`` and six tree buffers sized up; routed through the ECO, not signed off; worst clock pin 47.2 ps on the ECO's extraction (``clknet_2_2_0_core_clk_regs``'s sinks, up to 7.8 ps over their estimate), so the target went to 37 ps
+     - +75.5 (ECO)
+     - 0
+     - +1.7 (ECO)
+     - 0
+     - not run
+     - not read
+     - `Release 1.5`_
+   * - G17
+     - working tree before d6d493c
+     - nne_cluster
+     - g1134, the same loop at 40 ps: routed through the ECO, not signed off; worst clock pin 42.6 ps on the ECO's extraction
+     - +43.7 (ECO)
+     - 0
+     - +7.8 (ECO)
+     - 0
+     - not run
+     - not read
+     - `Release 1.5`_
+   * - M28
+     - d6d493c
+     - both
+     - g1063, release 1.5: slices built again (SIGNOFF PASS, figures as M19); the top's tree with the loop at 37 ps, top's own clock pins at most 41.5 ps at SS; top ``--record`` SIGNOFF PASS; flat timing fails on the slices' four root inputs at 50.4 to 53.1 ps at SS
+     - +15.7 (slice), +75.3 (top)
+     - 0
+     - +5.5 (slice), +5.2 (top, FF)
+     - 0
+     - 0 (routing; DRC default draw)
+     - slice 25,962 synthesized and 31,312 placed cells; top 10,941 and 14,258
+     - `Release 1.5`_
+   * - G18
+     - d6d493c
+     - both
+     - g1134 beside M28, same checkout: slices built again (SIGNOFF PASS, figures as G10); the same tree stage, top's own clock pins at most 42.0 ps at SS; top ``--record`` SIGNOFF PASS, the first whole run outside ``--release`` with the mended repair bench; flat timing fails on three slice root inputs at 50.8 to 54.0 ps at SS
+     - +30.0 (slice), +41.1 (top)
+     - 0
+     - +7.1 (slice), +2.5 (top, FF, input ``sample_in[71]``)
+     - 0
+     - 0 (routing; DRC default draw)
+     - slice 25,962 synthesized and 31,267 placed cells; top 10,941 and 14,169
+     - `Release 1.5`_
 
 .. _Sizing: 2026-12-20-sizing.rst
 .. _Grade g1134: 2026-12-21-grade-g1134.rst
@@ -614,6 +658,7 @@ tree and routing exist, so those columns read "not run".
 .. _Release 1.2: 2026-12-22-release-1.2.rst
 .. _Release 1.3: 2026-12-23-release-1.3.rst
 .. _Release 1.4: 2026-12-23-release-1.4.rst
+.. _Release 1.5: 2026-12-24-clock-slew.rst
 
 Report excerpts and layout pictures of run M10 (Release 1.0, the same pictures as
 M9 and M13) are in ``runs/reports/`` and ``runs/img/`` (placement, clock tree and

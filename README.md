@@ -13,39 +13,42 @@ and `g1134` (881 ps, for 113.4375 GBd lanes, `make signoff GRADE=g1134`), with t
 same function, latency, pins, outline and limits; only the period of `core_clk`
 differs.
 
-![nne_cluster of grade g1063 after routing, run M26](runs/img/rel14/m26_nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, run M28](runs/img/rel15/m28_nne_cluster_route.png)
 
-The picture is the routed top of g1063 (run M26, release 1.4): the four slices in the quadrants (R0, MX,
+The picture is the routed top of g1063 (run M28, release 1.5): the four slices in the quadrants (R0, MX,
 MY, R180), the spine with `u_batch` (north) and `u_weights` (south), and the
 channel between the north and south slices with the sample pins at its west mouth
-and the soft outputs at its east mouth. The routed top of g1134 (run G16), which
+and the soft outputs at its east mouth. The routed top of g1134 (run G18), which
 has the same floorplan, is in [Status](#status).
 
 ## Status
 
-**Release 1.4 (runs M26 and G16, layout built at commit 38377de) is signed off.**
-Both levels of both grades gave SIGNOFF PASS with `--release` and the lock
-compared (`runs/reports/rel14/release_verdicts.txt`). `make signoff` passed every
-step but the top's own sign-off run in both grades: the package check and its
-fault test, flat timing, the level report, the trunk reports, the floorplan
-checks, the scan shift runs and the four-state run. Its top run failed on the
-record check alone in g1063, on figures that the release moved, and was stopped
-in g1134 to make room; the `--record` run of g1063's top, itself a whole sign-off
-run, then gave SIGNOFF PASS. g1134's `--record` run wrote its rows but failed on
-coverage and mutants: the repair bench's `reset_first` took offsets into a cycle
-that lie past the next edge at 881 ps, a fault of the bench that commit ef8cc24
-mends. With the mended bench the top's `--only design,bench,mutants,coverage`
-passed at 881 ps. g1134's level report, which reads the top's IR drop from the
-stopped run, passed when run again on the `--record` run's folder
-(`LEVEL_CLUSTER_SIGNOFF`)
-(`runs/2026-12-23-release-1.4.rst`). The
-layout was built from one clean clone of commit f1ea3ff with `build/` empty, into
-which commits 9a3af14 and 38377de were pulled before the tops were routed again;
-make redid only the tops' route stage and those after it, since no other stage's
-inputs changed. Release 1.3 (commit 5f5a10a) stays in the history as the last
-layout without these repairs. Release 1.4 is a new run of both levels from the
-RTL, so no ECO script or RTL patch serves it, and none of an earlier release
-stands outside the flow.
+**Release 1.5 (runs M28 and G18, layout built at commit d6d493c) passes sign-off
+at both levels of both grades, and is not signed off as a whole: flat timing
+fails on the slew of the slices' clock roots in the cluster.** Release 1.5 lays
+the top out again in both grades with a new clock tree stage, because release
+1.4's top had 13 clock pins over the SDC's 50 ps clock-path slew limit at SS
+(worst `clkbuf_0_core_clk/A`, 57.4 ps). OpenSTA applies that limit to no pin of
+a propagated tree, so every clock pin had been held to the data paths' 80 ps,
+by the flow and in every report. The tree stage now reads each clock input
+itself, puts a buffer at the `core_clk` port pin, and sizes up each tree buffer
+whose net's estimate exceeds 37 ps while a larger size exists. The top's own clock pins, with the slices
+as their views, now read at most 41.5 ps (g1063) and 42.0 ps (g1134) at SS on
+the ECO's extracted wires. Flat timing, which now reads every input pin of the
+clock network against 50 ps, finds the slices' root buffer inputs
+(`u_slice*/clkbuf_0_core_clk/A`) at 50.4 to 53.1 ps in g1063 (four pins) and
+50.8 to 54.0 ps in g1134 (three pins) at SS in every mode; they are listed
+under [What is closed and what is open](#what-is-closed-and-what-is-open)
+(`runs/2026-12-24-clock-slew.rst`).
+
+The slices of release 1.5 were built again from the same RTL and flow as
+release 1.4's, and their sign-off runs gave SIGNOFF PASS with the same figures.
+The tops' `--record` runs gave SIGNOFF PASS at both grades, and
+`runs/reports/rel15/` holds the verdicts, the package checks, flat timing and
+the level report. `make signoff` was not run as one command for release 1.5.
+Its steps were run one at a time, and it would fail at flat timing. The layout was built in one checkout from an empty build
+folder, the slices at commit 78788a6 and the tops at commit d6d493c; no slice
+stage's inputs differ between the two.
 
 Release 1.4 changes the top's RTL in two rules, both stated in the Crinoid-NNE
 interface. After a core reset the core half answers every request with the error
@@ -65,16 +68,20 @@ in a clean clone. They may run side by side, but g1134's package check compares
 its views with g1063's package, so g1063's build must reach its package first.
 The `Use` table below lists the other targets.
 
-![nne_cluster of grade g1063 after routing, run M26 (release 1.4)](runs/img/rel14/m26_nne_cluster_route.png)
+![nne_cluster of grade g1063 after routing, run M28 (release 1.5)](runs/img/rel15/m28_nne_cluster_route.png)
 
-![nne_cluster of grade g1134 after routing, run G16 (release 1.4)](runs/img/rel14/g16_nne_cluster_route.png)
+![nne_cluster of grade g1134 after routing, run G18 (release 1.5)](runs/img/rel15/g18_nne_cluster_route.png)
+
+![clock nets of nne_cluster, grade g1063, run M28, with the core_clk port pin at the south edge](runs/img/rel15/m28_nne_cluster_clock.png)
 
 ## Targets and results
 
-Every figure below names the run that made it. M26 and G16 are release 1.4's
-build. Its slices equal release 1.2's and 1.3's (runs M19 and G10, M22 and G12)
-in RTL, flow inputs and every sign-off figure, so slice rows that name M19 or G10
-hold for M26 and G16 as well. Figures of paths through the SRAMs rest on their
+Every figure below names the run that made it. M28 and G18 are release 1.5's
+build, M26 and G16 release 1.4's. Their slices equal release 1.2's and 1.3's
+(runs M19 and G10, M22 and G12) in RTL, flow inputs and every sign-off figure, so
+slice rows that name M19 or G10 hold for M28 and G18 as well. Release 1.5 changed
+no stage of the top before the clock tree, so rows of the placed top that name
+M26 or G16 hold for M28 and G18. Figures of paths through the SRAMs rest on their
 typical-only timing views and are estimates. Both grades are held to the same
 limits, the period of `core_clk` aside.
 
@@ -86,31 +93,31 @@ limits, the period of `core_clk` aside.
 | sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | bench run `workload`, sign-off of both levels, M19 |
 | slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +15.7 ps (`shift1_q` to `act1_q`) | slice sign-off, M19 |
 | slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +5.5 ps at FF, `sum1_q[11]` to the scan input of `window_q[0][350]` | slice sign-off and `make slice-stage-table`, M19 |
-| top setup, every mode and corner | +80.3 ps (M22: +73.2 ps) | top sign-off, M26 |
-| top hold, every mode and corner | +0.1 ps at FF in `func` and `shift`, from the input `sample_in[3]`, with its port budget, to `sample_q[3]` (M22: +8.6 ps) | top sign-off, M26 |
-| whole cluster timed flat, every mode at SS and FF | setup +15.6 ps (inside a slice), hold +0.1 ps (the top's input path above; +5.5 ps inside a slice); no unconstrained endpoint or unclocked register in any mode or corner | `make flat-timing`, M26 |
-| max transition 80 ps data, 50 ps clock | met at both levels; worst data 77.7 ps (slice, M19) and 74.8 ps (top), clock tree 16.4 and 16.3 ps | sign-off of both levels, M26 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M26 |
-| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck), default draw only | sign-off of both levels, M26 |
+| top setup, every mode and corner | +75.3 ps (M26: +80.3 ps) | top sign-off, M28 |
+| top hold, every mode and corner | +5.2 ps at FF in `func` and `shift`, from the input `scan_in[17]`, with its port budget, to the scan input of `sample_q[53]` (M26: +0.1 ps) | top sign-off, M28 |
+| whole cluster timed flat, every mode at SS and FF | setup +15.7 ps (inside a slice), hold +4.7 ps (the top's input path above; +5.5 ps inside a slice); no unconstrained endpoint or unclocked register in any mode or corner; **fails** on slew, four clock pins over 50 ps at SS (below) | `make flat-timing`, M28 |
+| max transition 80 ps data, 50 ps clock | data met: worst 77.7 ps (slice, M19) and 73.9 ps (top, M28). Clock at the top with the slices as views: at most 41.5 ps at SS on the ECO's extracted wires (M26: 57.4 ps on sign-off's parasitics, 13 pins over). Clock in the whole cluster: **missed**, the slices' root inputs `u_slice*/clkbuf_0_core_clk/A` at 50.4 to 53.1 ps at SS in every mode (four pins), at most 47.95 ps at FF. Sign-off's figure for the clock tree, 16.5 ps, is at typical | sign-off of both levels, the tree stage's extraction and `make flat-timing`, M28 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 3.91 mV (0.62%), top 6.74 mV (1.07%), sum 1.69%; VSS: 3.59 mV (0.57%), 6.17 mV (0.98%), sum 1.55%; percentages of 0.63 V; estimates, since the SRAMs' power is the specification's figure | `make level-report` from both sign-off runs, M28 |
+| DRC and LVS | pass at both levels (stock rule classes; LVS by trace, no ASAP7 deck), default draw only | sign-off of both levels, M28 |
 | outline at RTL freeze, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, both goals pass | sign-off of both levels, M19 |
 | placed setup within 5% of 941 ps (-47 ps), func at SS | slice +49.1 ps (M19), top +81.6 ps | placement reports of both levels, M26 |
 | about 24,000 cells per slice | 25,962 synthesized (HIDDEN1 = 3), 31,312 placed; the plan gives the reason | slice sign-off, M19 |
-| about 14,000 cells in the top | 10,941 synthesized, 14,267 placed; the plan gives the reason | top sign-off, M26 |
+| about 14,000 cells in the top | 10,941 synthesized, 14,258 placed; the plan gives the reason | top sign-off, M28 |
 | utilization 56% in the slice | 56% by the plan's definition (synthesized cells, flops at their scan size, over the core less macros and halos); the placed rows are 67.0% full | `make level-report`, M19 |
 | top about 1.6:1, channel at most 10 um | 239.60 x 154.44 um (1.55:1), channel 9.72 um | `make level-report`, M19 |
-| SLVT at most 32% of each level's cells | slice 0.1% (31 cells), whole cluster 0.1% (137 of 139,515) | `make level-report`, M26 |
+| SLVT at most 32% of each level's cells | slice 0.1% (31 cells), whole cluster 0.1% (139 of 139,506) | `make level-report`, M28 |
 | aged modes carry the aging derate | late cell derate 1.092 in `func` and `shift`, 1.05 in the fresh modes, at both levels | `make level-report`, M19 |
-| clock skew and insertion delay | slice skew 15.6 ps, mean insertion 188.4 ps at SS (M19); top skew 23.4 ps, mean insertion 257.6 ps at SS; the cluster's insertion delays per corner are in the integration notes | sign-off of both levels and the package check, M26 |
-| scan chains at most 1,000 flops | slice 792 max, top 566 max; every chain shifts | `make slice-scan-sim`, `make cluster-scan-sim`, M26 |
+| clock skew and insertion delay | slice skew 15.6 ps, mean insertion 188.4 ps at SS (M19); top skew 21.1 ps, mean insertion 260.3 ps at SS; the cluster's insertion delays per corner are in the integration notes | sign-off of both levels and the package check, M28 |
+| scan chains at most 1,000 flops | slice 792 max, top 566 max; every chain shifts | `make slice-scan-sim` (M26), `make cluster-scan-sim` (M28) |
 | no unknown control output after reset | passes | `make fourstate`, M26 |
-| line and branch coverage at least 90% | slice 100% / 100% (M19), top 99.5% / 98.9% | sign-off of both levels, M26 |
-| mutants caught | slice 29 of 30 and 20 of 20 (M19), top 30 of 30 and 20 of 20 | sign-off of both levels, M26 |
-| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice (M19), 36 and 223 at the top, every trunk laid by script, no pair of one trunk net under its layer's corner spacing | `make slice-trunks`, `make cluster-trunks`, M26 |
-| hand-off package reads back cleanly | HANDOFF CHECK PASS: one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M26 |
+| line and branch coverage at least 90% | slice 100% / 100% (M19), top 99.5% / 98.9% | sign-off of both levels, M28 |
+| mutants caught | slice 29 of 30 and 20 of 20 (M19), top 30 of 30 and 20 of 20 | sign-off of both levels, M28 |
+| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 354 leaf nets in the slice (M19), 37 and 223 at the top, every trunk laid by script, no pair of one trunk net under its layer's corner spacing | `make slice-trunks` (M19), `make cluster-trunks` (M28) |
+| hand-off package reads back cleanly | HANDOFF CHECK PASS: one port set across LEF, netlist, Liberty and SDCs; every OpenSTA session clean; no LEF shape past the outline | `make handoff`, M28 |
 
 ### Grade g1134 (881 ps)
 
-Figures from run G16 where the row says so, else run G10 (slice rows, which hold for G16), with earlier runs in
+Figures from run G18 or G16 where the row says so, else run G10 (slice rows, which hold for G16 and G18), with earlier runs in
 parentheses where it helps to compare.
 
 | target (the specification's limit) | measured | run |
@@ -120,24 +127,24 @@ parentheses where it helps to compare.
 | sample-to-soft-output latency at most 14 cycles, fixed | 12, asserted constant | sign-off of both levels, G10 |
 | slice setup at SS with OCV, aging and 28 ps uncertainty, every mode | +30.0 ps (`shift1_q` to `act1_q`; G4 +29.8 ps) | slice sign-off, G10 |
 | slice hold at SS and FF, aged and fresh, 8 ps uncertainty | +7.1 ps at FF, `cap_done` to the scan input of `cap_batch_q[1]`; from `sum1_q` +11.7 ps (G4: the same) | slice sign-off and `make slice-stage-table`, G10 |
-| top setup, every mode and corner | +40.3 ps (G12 +47.3 ps) | top sign-off, G16 |
-| top hold, every mode and corner | +10.4 ps at FF in `func` and `shift`, into the scan input of `sample_q[52]` (G12 +2.3 ps) | top sign-off, G16 |
-| whole cluster timed flat, every mode at SS and FF | setup +29.9 ps (inside a slice), hold +7.1 ps (inside a slice; top alone +9.4 ps into `sample_q[52]`); no unconstrained endpoint or unclocked register | `make flat-timing`, G16 |
-| max transition 80 ps data, 50 ps clock | met at both levels; worst data 74.5 ps (slice, G10) and 75.6 ps (top), clock tree 16.0 and 20.6 ps | sign-off of both levels, G16 |
-| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report` with the top's figures from its `--record` run, G16 |
-| power | slice 25.94 mW, cluster 115.72 mW (g1063: 24.59 and 110.02), estimates through the SRAMs | sign-off of both levels, G16 and M26 |
-| DRC and LVS | pass at both levels, default draw only | sign-off of both levels, G16 |
+| top setup, every mode and corner | +41.1 ps, `capture_q[0][13]` to the output `scan_out[18]` (G16 +40.3 ps) | top sign-off, G18 |
+| top hold, every mode and corner | +2.5 ps at FF in `func` and `shift`, from the input `sample_in[71]`, with its port budget, to `sample_q[71]` (G16 +10.4 ps) | top sign-off, G18 |
+| whole cluster timed flat, every mode at SS and FF | setup +29.9 ps (inside a slice), hold +1.7 ps (the top's input path above; +7.1 ps inside a slice); no unconstrained endpoint or unclocked register; **fails** on slew, three clock pins over 50 ps at SS (below) | `make flat-timing`, G18 |
+| max transition 80 ps data, 50 ps clock | data met: worst 74.5 ps (slice, G10) and 74.2 ps (top, G18). Clock at the top with the slices as views: at most 42.0 ps at SS on the ECO's extracted wires. Clock in the whole cluster: **missed**, the slices' root inputs at 50.8 to 54.0 ps at SS in every mode (three pins), at most 48.48 ps at FF. Sign-off's figure for the clock tree, 21.0 ps, is at typical | sign-off of both levels, the tree stage's extraction and `make flat-timing`, G18 |
+| static IR drop at most 2.5% per rail, shared 1.0% slice and 1.5% top | VDD: slice 4.06 mV (0.64%), top 6.96 mV (1.10%), sum 1.75%; VSS: 3.74 mV (0.59%), 6.37 mV (1.01%), sum 1.60%; estimates, as for g1063 | `make level-report`, G18 |
+| power | slice 25.94 mW, cluster 115.77 mW (g1063: 24.59 and 110.07), estimates through the SRAMs | sign-off of both levels, G18 and M28 |
+| DRC and LVS | pass at both levels, default draw only | sign-off of both levels, G18 |
 | routing | no marker at either level; G4's M2 shorts and M3 corner spacing and G8's M5 corner spacing are gone | sign-off of both levels, G10 |
 | outline, at most 7,272 um2 (slice) and 37,004 um2 (top), locked goals | 7,271.8 um2 and 37,003.5 um2, the outline of g1063, both goals pass | sign-off of both levels, G10 |
 | placed setup within 5% of 881 ps (-44 ps), func at SS | slice +27.9 ps (G10), top +24.8 ps | placement reports of both levels, G16 |
-| SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.2% (31), whole cluster 0.9% (1,199 of 139,274) | `make level-report`, G16 |
-| clock skew and insertion delay | slice skew 14.3 ps, mean insertion 189.4 ps at SS (G10); top skew 21.7 ps, mean insertion 258.7 ps at SS; the cluster's insertion delays per corner, and their differences from g1063's, are in the integration notes | sign-off of both levels and the package check, G16 |
-| scan chains at most 1,000 flops | every chain shifts at both levels | `make slice-scan-sim`, `make cluster-scan-sim`, G16 |
+| SLVT at most 32% of each level's cells | slice 0.9% (292 cells), top 0.2% (34), whole cluster 0.9% (1,202 of 139,237) | `make level-report`, G18 |
+| clock skew and insertion delay | slice skew 14.3 ps, mean insertion 189.4 ps at SS (G10); top skew 21.1 ps, mean insertion 260.6 ps at SS; the cluster's insertion delays per corner, and their differences from g1063's, are in the integration notes | sign-off of both levels and the package check, G18 |
+| scan chains at most 1,000 flops | every chain shifts at both levels | `make slice-scan-sim` (G16), `make cluster-scan-sim` (G18) |
 | no unknown control output after reset | passes | `make fourstate`, G16 |
-| line and branch coverage at least 90% | slice 100% / 100% (G10), top 99.5% / 98.9% | sign-off of both levels, G16 |
-| mutants caught | slice 29 of 30 and 20 of 20 (G10), top 30 of 30 and 20 of 20 | sign-off of both levels, G16 |
-| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 359 leaf nets in the slice (G10), 36 and 223 at the top, no pair of one trunk net under its layer's corner spacing | `make slice-trunks`, `make cluster-trunks`, G16 |
-| hand-off package reads back cleanly, and tells the grades apart | HANDOFF CHECK PASS: LEFs equal to g1063's, library names and `min_period` of the grade, chain period 881 ps; the fault test fails on a view with g1063's period | `make handoff`, `make handoff-fault`, G16 |
+| line and branch coverage at least 90% | slice 100% / 100% (G10), top 99.5% / 98.9% | sign-off of both levels, G18 |
+| mutants caught | slice 29 of 30 and 20 of 20 (G10), top 30 of 30 and 20 of 20 | sign-off of both levels, G18 |
+| clock trunks on M5-M6 (slice), M6-M7 (top), leaves on M2-M4 | clean at both levels: 54 trunk and 359 leaf nets in the slice (G10), 37 and 223 at the top, no pair of one trunk net under its layer's corner spacing | `make slice-trunks` (G10), `make cluster-trunks` (G18) |
+| hand-off package reads back cleanly, and tells the grades apart | HANDOFF CHECK PASS: LEFs equal to g1063's, library names and `min_period` of the grade, chain period 881 ps; the fault test fails on a view with g1063's period | `make handoff`, `make handoff-fault`, G18 |
 
 ![nne_slice of grade g1063 after routing, run M19](runs/img/rel12/m19_nne_slice_route.png)
 
@@ -175,7 +182,7 @@ locked goals on `die_area_um2` in both levels' limits, and both pass:
 ## What is closed and what is open
 
 Closed for both grades: the specification (`doc/interface.rst`, `doc/plan.rst`),
-the integration notes (`doc/integration.rst`, with release 1.4's figures), the
+the integration notes (`doc/integration.rst`, with release 1.5's figures), the
 review table (`doc/design_review.rst`, with the speed grade's findings S1 to S7),
 the bit-exact reference model and its vectors (`model/`, `tests/cases/`), the
 whole RTL at full size, frozen, the testbench (twelve runs: the eleven locked
@@ -184,31 +191,54 @@ sign-off for coverage and mutants outside `--release`), the flag check, the lane
 bench of the weight chain, the constraints of both levels in all four modes with
 each grade's period, the flow of both levels from RTL to GDS with the clock trunks
 laid by script and the leaf wires kept off other pins' access, the hand-off views
-with their package check, flat timing, the trunk report, the level report, the
-release records, and CI.
+with their package check, flat timing with its slew check and that check's fault
+test, the trunk report, the level report, the release records, and CI.
 
-Closed in release 1.4 (runs M26 and G16, layout at commit 38377de): SIGNOFF PASS at both
-levels of both grades, also with `--release` and the lock compared; a transfer
-that ends with ERROR because of a core reset is not carried out (one exception is
-listed below), shown by `reset_write` and `reset_access`, which fail on commit
-db61615; an arm and an engine start never act together, so every update merges
-one whole batch, shown by `arm_batch_end` and `start_update_end`, which fail on
-commit 4a3a532; the outline goals, timing at 941 and 881 ps at both levels and
-flat, the grade's period goal, the IR-drop sum per rail and both package checks.
+Closed in release 1.5 (runs M28 and G18, layout at commit d6d493c): the top's own
+clock pins within the clock paths' 50 ps of slew at every corner, in both grades
+(at most 41.5 and 42.0 ps at SS with the slices as their views); SIGNOFF PASS at
+both levels of both grades, for g1134's top also in a whole run outside
+`--release` that counts the mended repair bench (G18's `--record` run); flat
+timing's setup and hold at 941 and 881 ps; the IR-drop sum per rail and both
+package checks. Release 1.4 (runs M26 and G16)
+closed the two RTL windows above, shown by `reset_write` and `reset_access`,
+which fail on commit db61615, and by `arm_batch_end` and `start_update_end`,
+which fail on commit 4a3a532.
+
+### Known issues
+
+Clock slew against the SDC's 50 ps clock-path limit, at SS in every mode. At the
+top, with each slice as its timing view, no clock pin is over (worst
+`clkbuf_leaf_41_core_clk_regs/A` at 41.5 ps in g1063 and
+`clkbuf_leaf_37_core_clk_regs/A` at 42.0 ps in g1134, on the ECO's extracted
+wires). Read flat through the slices, the input of each slice's own tree root is
+over. Flat timing fails on these pins, and they are misses of release 1.5:
+
+| item | g1063 (M28) | g1134 (G18) |
+|---|---|---|
+| `nne_cluster:electrical:slew/func/SS` | 4 pins over; worst `u_slice1/clkbuf_0_core_clk/A` 53.12 ps, then `u_slice0` 52.68, `u_slice2` 52.33, `u_slice3` 50.42 | 3 pins over; worst `u_slice1/clkbuf_0_core_clk/A` 53.96 ps, then `u_slice0` 53.55, `u_slice3` 50.84 |
+| `nne_cluster:electrical:slew/func_fresh/SS` | the same pins and figures | the same pins and figures |
+| `nne_cluster:electrical:slew/shift/SS` | the same pins and figures | the same pins and figures |
+| `nne_cluster:electrical:slew/shift_fresh/SS` | the same pins and figures | the same pins and figures |
+
+The slice's clock pin lies at its south-east corner and its tree's root 86 um
+away. On its own, with the SDC's driving cell, the slice gives that pin 47.2 ps,
+and in the cluster each branch buffer of the top drives two slices' pins and
+their internal trunks, so no stronger top brings the roots under 50 ps. The cure
+is a buffer at the slice's clock pin in the slice's own tree stage, which means
+hardening the slice and the top again; release 1.5 does not do it
+(`runs/2026-12-24-clock-slew.rst`). At FF the worst clock pin of the whole
+cluster is 47.95 ps (g1063) and 48.48 ps (g1134).
 
 Open, and weaknesses that stand without failing a check:
 
-- g1134's top has no whole sign-off run outside `--release` that counts the
-  mended repair bench: its `--record` run failed on coverage and mutants through
-  the bench fault above, and the checks that the fault touched were run again
-  alone (`--only design,bench,mutants,coverage`, PASS), beside its `--release`
-  run (SIGNOFF PASS, which counts the main bench alone).
 - Hold margins are small at the fast corner, against 8 ps of hold uncertainty
-  that every figure already includes: +0.1 ps at g1063's top, on the input
-  `sample_in[3]` into `sample_q[3]` with the port budget of the integration
+  that every figure already includes: +2.5 ps at g1134's top, on the input
+  `sample_in[71]` into `sample_q[71]` with the port budget of the integration
   notes, so any extra delay in the lane's clock to the cluster eats into the
-  budget at once (M22: +8.6 ps on another path); +10.4 ps at g1134's top.
-- DRC seeds 2 to 15 were not drawn on release 1.4's tops, so only the default draw of
+  budget at once (G16: +10.4 ps on another path); +5.2 ps at g1063's top, from
+  `scan_in[17]` (M26: +0.1 ps).
+- DRC seeds 2 to 15 were not drawn on release 1.5's tops, so only the default draw of
   sign-off's DRC windows (77 of 384 windows at g1063's top) was checked there.
 - A `u_weights` write that the core has made when `core_rst_n` falls stays
   written, since the memories are not reset, while its transfer can still end
@@ -234,10 +264,9 @@ Open, and weaknesses that stand without failing a check:
   `STATUS` read within four core cycles of the engine's automatic arm can still
   show every slice done while `ARMED` reads 1. No software `ARM` or `START` can
   act in that window, and no test reads `STATUS` there.
-- The trunk stage moved two tree cells of g1063's top for their stacks
-  (`clkbuf_2_2_0_core_clk_regs` by 4.0 um, crowded by its own net, and
-  `clkload54` by 1.2 um); repair after the tree held three nets into the
-  frozen tree cells, whose slew sign-off then judged as any other net's.
+- The trunk stage moved one tree cell of g1063's top for its stack (`clkload54`
+  by 1.2 um); repair after the tree held three nets into the frozen tree cells
+  in each grade, whose slew sign-off then judged as any other net's.
 - The SRAM macros have typical views only and no layout in the kit, so they stream
   as outlines, every path through them is an estimate, and the power and IR-drop
   figures take their power from the specification. The integration notes say
@@ -253,7 +282,7 @@ Open, and weaknesses that stand without failing a check:
 - LVS is sign-off's trace of the layout against the netlist, since the kit has
   no LVS deck.
 - The ECO's route check (the router's whole-die check) leaves markers that
-  sign-off's routing check does not keep (81 and 56 in g1063's slice and top, 116
+  sign-off's routing check does not keep (81 and 53 in g1063's slice and top, 116
   and 67 in g1134's, none between a clock and a signal net); they were not judged
   one by one.
 
@@ -281,7 +310,8 @@ and pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make repairs` | the repair bench in Verilator (`tb/nne_repair_tb.sv`): the first word and chain message after a core reset, short resets in traffic with every stage loaded, BATCH written while a batch is armed, ARM at the end of a batch, short resets swept over a register write, transfers just after a core reset ends, an ARM swept over the word that completes a batch in automatic mode, and a START swept over the end of an automatic update |
 | `make ahb-flag` | the Icarus check of the AHB half at a core reset 10 ps before an `hclk` edge, with every flop whose value at that edge depends on the flag set to either value |
 | `bash tests/run_lane_chain.sh` | a leader and three followers of the RTL in Verilator with registers added on the weight chain, programmed by the swap-delay rule of the integration notes; one run with a wrong delay must fail |
-| `make flat-timing` | the whole cluster timed flat in OpenSTA from both levels' final netlists and parasitics, one session per mode and corner; fails on any unconstrained endpoint or unclocked register |
+| `make flat-timing` | the whole cluster timed flat in OpenSTA from both levels' final netlists and parasitics, one session per mode and corner; fails on any unconstrained endpoint or unclocked register, and on any pin over its slew limit, where every input pin of the clock network is read against the clock paths' 50 ps by the script itself, because OpenSTA applies the SDC's clock-path limit to no pin of a propagated tree |
+| `make flat-slew-fault` | flat timing in `func` at SS on a copy of the top's SPEF whose `clknet_port_core_clk` has twenty times its resistance, which must list that net's loads over 50 ps |
 | `make level-report` | utilization of the slice, the spine and the channel, channel width, SLVT share, each mode's derates, and the static IR drop of both levels per rail against 2.5% |
 | `make slice-check`, `make cluster-check` | the floorplan and scan targets on the placed databases |
 | `make slice-place-checks` | unconstrained endpoints, unmatched constraints, illegal macros, open supplies |
