@@ -314,6 +314,12 @@ insertion delay above and in `Speed grade g1134`_ is larger than in release 1.4
 (runs M26 and G16), while the ``hclk`` figures hardly changed. A lane's clock tree
 is therefore balanced from the views of the release that its timing reads.
 
+Every clock pin of the top lies within the 50 ps clock-path slew limit at every
+corner, with the ``core_clk`` port driven as the SDCs give (BUFx4). Inside each
+slice, the input of the slice's tree root does not. Read flat at SS it reaches
+50.4 to 53.1 ps in g1063 and 50.8 to 54.0 ps in g1134, which release 1.5 leaves
+as a known issue.
+
 Resets
 ------
 
@@ -561,9 +567,8 @@ pins, ``hclk`` at 2.5 ns, scan shift at 10 ns, the port budgets in nanoseconds,
 the transition limits and the 12-cycle latency. The insertion delays, port arcs
 and slacks in this section come from run G18, the build of the grade in the same
 checkout as run M28. Its package check found the LEF views of both levels to
-match g1063's in size, pins and obstruction layers. Both levels of the grade passed
-sign-off with ``--release`` in run G16 of release 1.4
-(``runs/reports/rel14/release_verdicts.txt``).
+match g1063's in size, pins and obstruction layers. Both levels of the grade pass
+sign-off with ``--release`` in that run (``runs/reports/rel15/release_verdicts.txt``).
 
 A lane uses one grade for all its clusters. Its timing must read the package of
 that grade, and its clock tree is balanced from that grade's views, because each

@@ -128,11 +128,20 @@ commit 78788a6 and the tops at commit d6d493c (no slice stage's inputs differ
 between the two). The slices' runs gave SIGNOFF PASS with the figures of M19 and
 G10. The tops' ``--record`` runs gave SIGNOFF PASS with 29 checks passed, and
 G18's is the first whole run of g1134's top outside ``--release`` that counts
-the mended repair bench. The ``--release`` runs are in
-``runs/reports/rel15/release_verdicts.txt``. As in release 1.4, the top's
+the mended repair bench. All four ``--release`` runs, with the lock compared,
+gave SIGNOFF PASS (29 checks passed at the slices, 30 at the tops), and their
+verdicts are in ``runs/reports/rel15/release_verdicts.txt``::
+
+    SIGNOFF PASS nne_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nne_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS nne_slice_g1134: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nne_cluster_g1134: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+ As in release 1.4, the top's
 ``--release`` run counts the main testbench alone and leaves survivor 15
 (``test_mode`` stuck at 1 in ``nne_reset_flag``), which the repair bench's
-``reset_release`` catches outside ``--release``.
+``reset_release`` catches outside ``--release``. Sign-off's electrical check
+holds every pin to 80 ps, so none of these runs sees the slice roots above.
 
 .. list-table::
    :header-rows: 1

@@ -624,7 +624,7 @@ tree and routing exist, so those columns read "not run".
    * - M28
      - d6d493c
      - both
-     - g1063, release 1.5: slices built again (SIGNOFF PASS, figures as M19); the top's tree with the loop at 37 ps, top's own clock pins at most 41.5 ps at SS; top ``--record`` SIGNOFF PASS; flat timing fails on the slices' four root inputs at 50.4 to 53.1 ps at SS
+     - g1063, release 1.5: slices built again (SIGNOFF PASS, figures as M19); the top's tree with the loop at 37 ps, top's own clock pins at most 41.5 ps at SS; top ``--record`` SIGNOFF PASS; ``--release`` SIGNOFF PASS at both levels (29 and 30 passed); flat timing fails on the slices' four root inputs at 50.4 to 53.1 ps at SS
      - +15.7 (slice), +75.3 (top)
      - 0
      - +5.5 (slice), +5.2 (top, FF)
@@ -635,7 +635,7 @@ tree and routing exist, so those columns read "not run".
    * - G18
      - d6d493c
      - both
-     - g1134 beside M28, same checkout: slices built again (SIGNOFF PASS, figures as G10); the same tree stage, top's own clock pins at most 42.0 ps at SS; top ``--record`` SIGNOFF PASS, the first whole run outside ``--release`` with the mended repair bench; flat timing fails on three slice root inputs at 50.8 to 54.0 ps at SS
+     - g1134 beside M28, same checkout: slices built again (SIGNOFF PASS, figures as G10); the same tree stage, top's own clock pins at most 42.0 ps at SS; top ``--record`` SIGNOFF PASS, the first whole run outside ``--release`` with the mended repair bench; ``--release`` SIGNOFF PASS at both levels (29 and 30 passed); flat timing fails on three slice root inputs at 50.8 to 54.0 ps at SS
      - +30.0 (slice), +41.1 (top)
      - 0
      - +7.1 (slice), +2.5 (top, FF, input ``sample_in[71]``)

@@ -24,8 +24,9 @@ has the same floorplan, is in [Status](#status).
 ## Status
 
 **Release 1.5 (runs M28 and G18, layout built at commit d6d493c) passes sign-off
-at both levels of both grades, and is not signed off as a whole: flat timing
-fails on the slew of the slices' clock roots in the cluster.** Release 1.5 lays
+at both levels of both grades, also with `--release` and the lock compared, and is
+not signed off as a whole: flat timing fails on the slew of the slices' clock
+roots in the cluster.** Release 1.5 lays
 the top out again in both grades with a new clock tree stage, because release
 1.4's top had 13 clock pins over the SDC's 50 ps clock-path slew limit at SS
 (worst `clkbuf_0_core_clk/A`, 57.4 ps). OpenSTA applies that limit to no pin of
@@ -43,8 +44,9 @@ under [What is closed and what is open](#what-is-closed-and-what-is-open)
 
 The slices of release 1.5 were built again from the same RTL and flow as
 release 1.4's, and their sign-off runs gave SIGNOFF PASS with the same figures.
-The tops' `--record` runs gave SIGNOFF PASS at both grades, and
-`runs/reports/rel15/` holds the verdicts, the package checks, flat timing and
+The tops' `--record` runs and all four `--release` runs gave SIGNOFF PASS
+(`runs/reports/rel15/release_verdicts.txt`), and `runs/reports/rel15/` also holds
+the other verdicts, the package checks, flat timing and
 the level report. `make signoff` was not run as one command for release 1.5.
 Its steps were run one at a time, and it would fail at flat timing. The layout was built in one checkout from an empty build
 folder, the slices at commit 78788a6 and the tops at commit d6d493c; no slice
@@ -197,7 +199,7 @@ test, the trunk report, the level report, the release records, and CI.
 Closed in release 1.5 (runs M28 and G18, layout at commit d6d493c): the top's own
 clock pins within the clock paths' 50 ps of slew at every corner, in both grades
 (at most 41.5 and 42.0 ps at SS with the slices as their views); SIGNOFF PASS at
-both levels of both grades, for g1134's top also in a whole run outside
+both levels of both grades, also with `--release`, for g1134's top also in a whole run outside
 `--release` that counts the mended repair bench (G18's `--record` run); flat
 timing's setup and hold at 941 and 881 ps; the IR-drop sum per rail and both
 package checks. Release 1.4 (runs M26 and G16)
