@@ -314,8 +314,8 @@ insertion delay above and in `Speed grade g1134`_ is larger than in release 1.4
 (runs M26 and G16), while the ``hclk`` figures hardly changed. A lane's clock tree
 is therefore balanced from the views of the release that its timing reads.
 
-Every clock pin of the top lies within the 50 ps clock-path slew limit at every
-corner, with the ``core_clk`` port driven as the SDCs give (BUFx4). Inside each
+Every clock pin of the top lies within the 50 ps clock-path slew limit at SS and
+FF, with the ``core_clk`` port driven as the SDCs give (BUFx4). Inside each
 slice, the input of the slice's tree root does not. Read flat at SS it reaches
 50.4 to 53.1 ps in g1063 and 50.8 to 54.0 ps in g1134, which release 1.5 leaves
 as a known issue.

@@ -197,7 +197,7 @@ with their package check, flat timing with its slew check and that check's fault
 test, the trunk report, the level report, the release records, and CI.
 
 Closed in release 1.5 (runs M28 and G18, layout at commit d6d493c): the top's own
-clock pins within the clock paths' 50 ps of slew at every corner, in both grades
+clock pins within the clock paths' 50 ps of slew at SS and FF, in both grades
 (at most 41.5 and 42.0 ps at SS with the slices as their views); SIGNOFF PASS at
 both levels of both grades, also with `--release`, for g1134's top also in a whole run outside
 `--release` that counts the mended repair bench (G18's `--record` run); flat
