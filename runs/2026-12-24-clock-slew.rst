@@ -10,13 +10,15 @@ the worst the input of the tree's root, ``clkbuf_0_core_clk/A``, at 57.4 ps and
 flow's own reports showed them. Release 1.5 rebuilds the top's clock tree in both
 grades (runs M28 and G18). The top's own clock pins now lie at or under 42.0 ps,
 but flat timing, which now reads every pin of the clock network against 50 ps,
-finds the slices' root inputs at 50.4 to 53.1 ps in g1063. They stay open.
+finds the slices' root inputs at 50.4 to 53.1 ps in g1063 and 50.8 to 54.0 ps
+in g1134. They stay open.
 
 Cause
 =====
 
-OpenSTA applies the clock-path limit to no pin of a propagated tree. On the tree
-stage's database of release 1.4 (g1063), with the limit set to 30 ps,
+OpenSTA applies the clock-path limit to no pin of a propagated tree. On a
+rebuild of release 1.4's tree stage (g1063, its placed database and
+``flow/top_cts.tcl`` of commit 78788a6), with the limit set to 30 ps,
 ``report_check_types -max_slew -violators`` listed nothing and
 ``sta::max_slew_violation_count`` returned 0, while a design-wide limit of 30 ps
 listed 23,435 pins, ``clkbuf_0_core_clk/A`` among them at 74.09 ps. Every clock
